@@ -1,0 +1,86 @@
+# Tyne-MPA sign-off limits, from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Planned size is about 32,000 placed cells; this is twice that as a ceiling
+cells = 64000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 7.27
+
+# Clocks by mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture"]
+period_ns = 7.27
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func", "capture"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = ["clk", "cfg_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+# Station inputs
+[[timing.port]]
+name = ["st1_*", "st2_*", "st3_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 3.3]
+
+# Candidates to the sector sorter
+[[timing.port]]
+name = ["cand_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 3.6]
+
+# Overlap exchange with the other sector's instance
+[[timing.port]]
+name = ["ovl_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 4.7]
+output_ns = [0.0, 4.7]
+
+# Register port on the configuration clock
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Every port in scan shift, a quarter of the 40 ns tester cycle
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Other ports (test and scan ports in functional and capture modes), and the driver and load of every port
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Throughput and latency from the testbench's sustained workload
+[[goal]]
+figure = "bench_lane_triplets_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 18
