@@ -176,9 +176,11 @@ A transfer is a four-phase handshake on ``cfg_clk``.
    only after it has seen ``cfg_ack`` at 0.
 
 The number of cycles between the phases depends on the two clocks and is
-not fixed. With both clocks at their nominal periods a transfer takes
-about six ``cfg_clk`` cycles. A master should allow at least 64
-``cfg_clk`` cycles before it treats a missing acknowledge as a fault.
+not fixed. With both clocks at their nominal periods ``cfg_ack`` rises five
+to eight ``cfg_clk`` cycles after ``cfg_req`` (the most for an SRAM
+access), and the whole handshake takes ten to twelve. A master should allow
+at least 64 ``cfg_clk`` cycles before it treats a missing acknowledge as a
+fault.
 
 While either reset is active, or while the front end is leaving reset,
 ``cfg_ack`` is 0 and no request is taken. A request that the master holds
@@ -191,7 +193,8 @@ Register map
 
 Addresses are word addresses. All registers reset to 0. Unused bits read
 as 0 and are ignored on writes. An address outside the table reads as 0,
-and a write there has no effect.
+and a write there has no effect, even while running (0x1300 to 0x13FF and
+0x2600 to 0x27FF are such holes, and an access there is never refused).
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +211,8 @@ and a write there has no effect.
      - ``STATUS``
      - read, write 1 to clear bit 0
      - 0 ``refused`` (sticky: an SRAM access was refused), 1 ``idle``
-       (read only: the pipeline holds no cluster, seed or candidate)
+       (read only: no cluster, seed, record or candidate is in flight;
+       points kept in the crossing slots do not count)
    * - 0x0004
      - ``DROP1``
      - read, any write clears
@@ -303,11 +307,11 @@ the pins and the cycle in which ``cfg_ack`` rises. The master cannot see
 which core cycle that is, so the outcome is stated around the handshake.
 A seed at the station-2 pins in cycle *s*
 
-- uses the old value of a ``WEIGHTe``, ``ROAD`` or ``OVERLAP`` register
-  when cycle *s + 17* ends before ``cfg_req`` rises,
+- uses the old value of a ``WEIGHTe``, ``ROAD`` or ``OVERLAP`` register,
+  or of ``CTRL.sector``, when cycle *s + 17* ends before ``cfg_req`` rises,
 - uses the new value when cycle *s* begins after ``cfg_ack`` has risen, and
-- otherwise may use either value, for each of the three registers apart,
-  but never a mixture of old and new bits of one register.
+- otherwise may use either value, for each register apart, but never a
+  mixture of old and new bits of one register.
 
 Likewise, a cluster at the pins before ``cfg_req`` rises is taken or
 ignored by the old ``CTRL.run``, one after ``cfg_ack`` rises by the new

@@ -149,8 +149,13 @@ and no seed waits for another.
 In the RTL the slot bookkeeping runs on the input registers, six cycles
 ahead of the space points, and the ranking runs while the centroids are
 still dividing. Only the x values are read from the slot storage, one cycle
-after the evaluation, when the storage holds exactly the points that the
-ranking saw.
+after the evaluation. A point's x reaches the storage one edge after its
+station registers it, so the last points that a seed may use (at the pins
+in cycle s + 3) are written at edge s + 11, the edge that loads the lane
+operands. The operand multiplexer therefore bypasses the storage for a
+point being written to the slot entry that it selects. Later arrivals are
+written at edge s + 12 or after, so a slot reused after the evaluation
+never reaches a seed that saw its old points.
 
 Link requirements
 ~~~~~~~~~~~~~~~~~
@@ -286,33 +291,38 @@ the pins in cycle 0.
      - 3 to 6
    * - space point (negate, clamp, add, saturate), written to its slot
      - 7
-   * - pairing costs against the slots after cycle 3 (edge 5 state)
+   * - strip distances against the slots after cycle 3 (edge 5 state)
      - 6
-   * - pairing comparisons, ranks, lane selection
-     - 7 to 9
+   * - pairing costs and road check
+     - 7
+   * - pairwise comparisons, ranks
+     - 8, 9
    * - seed evaluation registered (one pairing per lane)
      - 10
    * - overlap record out, in flops at the north pins
      - 11
    * - lane operands (x1, x2, x3, w1, w3, region)
      - 11
-   * - chord products
+   * - chord partial products (weight times radix-4 Booth digits of x)
      - 12
-   * - sum, round, subtract, saturate, lane SRAM request
+   * - carry-save reduction to two rows
      - 13
+   * - final add, round, subtract, saturate, lane SRAM request
+     - 14
    * - lane SRAM read / data captured
-     - 14 / 15
-   * - entry select
-     - 16
+     - 15 / 16
    * - other instance's records (registered at the pins)
      - 8 to 16
-   * - ghost cancel and output register
+   * - entry select, ghost cancel and output register
      - 17
 
 The worst case is a seed that arrives last: its candidates are at the pins
 in cycle 17, against the bound of 18 cycles. A point that arrives after its
-seed (at most 3 cycles) has a latency of 14 to 16 cycles. The one cycle
-left is held for timing closure (a third product stage).
+seed (at most 3 cycles) has a latency of 14 to 16 cycles. The chord
+products take three stages, because two 16 x 16 products and their sum did
+not fit two cycles at the slow corner, and the entry select shares the
+output register's cycle with the cancel. One cycle of the bound is left for
+timing closure.
 
 Memories
 --------

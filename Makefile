@@ -1,0 +1,32 @@
+# Tyne-MPA build and checks
+SHELL := /bin/bash
+
+NUM_CORES ?= 8
+SIGNOFF_CORES ?= 6
+CONFIG := signoff/tyne_mpa.toml
+
+include flow/flow.mk
+
+.PHONY: model-test cases bench function early ci
+
+# Model and cases
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 model/gen_cases.py
+
+# Function checks of the sign-off command
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# Constraints and taps on the placed database
+early: $(STAGE_DIR)/placed.odb
+	signoff run $(CONFIG) --early $(STAGE_DIR)/placed.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
