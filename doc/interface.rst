@@ -176,14 +176,18 @@ A transfer is a four-phase handshake on ``cfg_clk``.
    only after it has seen ``cfg_ack`` at 0.
 
 The number of cycles between the phases depends on the two clocks and is
-not fixed. With both clocks at their nominal periods ``cfg_ack`` rises five
-to eight ``cfg_clk`` cycles after ``cfg_req`` (the most for an SRAM
-access), and the whole handshake takes ten to twelve. A master should allow
+not fixed. With both clocks at their nominal periods ``cfg_ack`` rises four
+to nine ``cfg_clk`` cycles after ``cfg_req`` (the most for an SRAM access),
+and falls one to two cycles after ``cfg_req`` falls. A master should allow
 at least 64 ``cfg_clk`` cycles before it treats a missing acknowledge as a
 fault.
 
 While either reset is active, or while the front end is leaving reset,
-``cfg_ack`` is 0 and no request is taken. A request that the master holds
+``cfg_ack`` is 0 and no request is taken. The front end sees the core's
+reset through a two-flop synchronizer, so for an access that the core
+completed just before its reset, ``cfg_ack`` can still rise within three
+``cfg_clk`` edges of the core entering reset. The access was performed, so
+that acknowledge is true. A request that the master holds
 through a reset is served after the reset ends. What a reset does to a
 transfer in flight is given in :doc:`plan` (Clocks, resets and modes): a
 write takes effect wholly or not at all, and may be performed twice.
@@ -191,7 +195,8 @@ write takes effect wholly or not at all, and may be performed twice.
 Register map
 ------------
 
-Addresses are word addresses. All registers reset to 0. Unused bits read
+Addresses are word addresses. All registers reset to 0, so ``STATUS``
+reads 0x2 (idle) after reset. Unused bits read
 as 0 and are ignored on writes. An address outside the table reads as 0,
 and a write there has no effect, even while running (0x1300 to 0x13FF and
 0x2600 to 0x27FF are such holes, and an access there is never refused).

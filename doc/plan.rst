@@ -393,8 +393,9 @@ acknowledge pass through ``tyne_sync``. The address, write data and
 direction (on ``cfg_clk``) and the read data (on ``clk``) are held in
 registers without reset, loaded only when a transfer starts, and stable
 while the other side samples them. The ``cfg_clk`` front end is held in
-reset while either domain is in reset, so ``cfg_ack`` never rises while the
-core is in reset. It ignores an acknowledge with no request outstanding,
+reset while either domain is in reset, so ``cfg_ack`` does not rise while
+the core is in reset, but for an access completed just before it (see
+:doc:`interface`). It ignores an acknowledge with no request outstanding,
 and starts a new request only once the synchronized acknowledge is low.
 
 Minimum reset lengths, with both clocks running:

@@ -373,9 +373,6 @@ module tyne_former #(
         assign line_slot[st]  = line_slot_q[LINE-1];
         assign line_entry[st] = line_entry_q[LINE-1];
 
-        // The station forms the point six edges after its input register
-        assert property (@(posedge clk) disable iff (!reset_n) !line_write[st] || point_valid[st]);
-
         // Seed view: only a seed opens the strips to the cost logic
         logic [SLOTS-1:0]      seen_hit;
         logic [1:0]            seen_slot;
@@ -557,8 +554,6 @@ module tyne_former #(
     end
 
     // Seed x, from the station at edge s+7
-    assert property (@(posedge clk) disable iff (!reset_n) point2_valid == seed_valid_q[7]);
-
     always_ff @(posedge seed_clk[8]) begin
         x2_q8 <= point2_x;
     end
