@@ -207,13 +207,53 @@ module tyne_overlap (
         assign pending_q[n] = stage_q;
     end
 
-    // Cancel decision in cycle s+16
-    logic last_match;
+    // Last comparison, bounds prepared at edge s+16
+    //
+    // cancel fans out to every candidate register of the three lanes, so the
+    // window bounds, the sector bit and the earlier matches are registered a
+    // cycle ahead and only two magnitude comparisons remain in cycle s+16.
+    logic signed [17:0] bound_low_q;
+    logic signed [17:0] bound_high_q;
+    logic               armed_q;
+    logic               decided_q;
+    logic               bound_clk;
 
-    assign last_match = is_match(in_valid_q & pending_valid_q[16], in_q & {23{pending_valid_q[16]}},
-                                pending_q[16].crossing, pending_q[16].ring, pending_q[16].x2,
-                                tolerance, min_lanes);
-    assign cancel     = sector & pending_valid_q[16] & (pending_q[16].matched | last_match);
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            armed_q   <= 1'b0;
+            decided_q <= 1'b0;
+        end else begin
+            armed_q   <= sector & stage_valid[15];
+            decided_q <= sector & stage_valid[15] & stage_match[15];
+        end
+    end
+
+    tyne_clock_gate u_bound_gate (
+        .clk         (clk),
+        .enable      (stage_valid[15]),
+        .test_enable (scan_en),
+        .gated_clk   (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+        bound_low_q  <= 18'($signed(stage_record[15].x2)) - $signed({2'b00, tolerance});
+        bound_high_q <= 18'($signed(stage_record[15].x2)) + $signed({2'b00, tolerance});
+    end
+
+    // Cancel decision in cycle s+16
+    record_t            last_remote;
+    logic signed [17:0] last_x2;
+    logic        [2:0]  last_lanes;
+    logic               last_match;
+
+    assign last_remote = in_q & {23{armed_q}};
+    assign last_x2     = 18'($signed(last_remote.x2));
+    assign last_lanes  = {1'b0, last_remote.lanes_minus_one} + 3'd1;
+    assign last_match  = in_valid_q && last_remote.crossing == pending_q[16].crossing
+                         && last_remote.ring == pending_q[16].ring
+                         && last_x2 >= bound_low_q && last_x2 <= bound_high_q
+                         && last_lanes >= {1'b0, min_lanes};
+    assign cancel      = decided_q | (armed_q & last_match);
 
     logic cancel_event_q;
 
