@@ -414,7 +414,7 @@ Minimum reset lengths, with both clocks running:
    * - ``cfg_rst_n``
      - 10 ``cfg_clk`` cycles (250 ns)
      - front end, and a core handshake in flight: the core finishes an
-       access it has started (at most 6 ``clk`` cycles), sees the request
+       access it has started (at most 7 ``clk`` cycles), sees the request
        fall (3 cycles), drops its acknowledge, and the front end's
        synchronizer sees it low (3 ``cfg_clk`` cycles), about 170 ns
 

@@ -1,11 +1,12 @@
 // Core-domain registers, event counters and the SRAM access sequencer
 //
 // A transfer starts when the synchronized request is seen with the
-// acknowledge low. The held address, direction and write data are copied
-// into core registers, and the next cycle performs a register access, or
-// runs the sequencer for an SRAM word while the datapath is stopped and idle.
-// The read data is then held and the acknowledge raised until the request
-// falls.
+// acknowledge low, and the held address, direction and write data are copied
+// into core registers. The next cycle decodes the address into one-hot read
+// selects, write enables and SRAM strobes, all registered, so the access
+// cycle after it runs from flops only. An SRAM word passes through its own
+// register before the read data is held and the acknowledge raised until the
+// request falls.
 module tyne_regs #(
     parameter int LANES = 3
 ) (
@@ -52,44 +53,64 @@ module tyne_regs #(
     localparam int CANCELS  = 4;
     localparam int REFUSALS = 5;
 
-    typedef enum logic [1:0] {
+    localparam int REGISTERS     = 14;
+    localparam int CTRL          = 0;
+    localparam int STATUS        = 1;
+    localparam int FIRST_COUNTER = 2;
+    localparam int FIRST_WEIGHT  = 8;
+    localparam int ROAD          = 12;
+    localparam int OVERLAP       = 13;
+
+    localparam logic [15:0] REGISTER_ADDRESS [REGISTERS] = '{
+        16'h0000, 16'h0001,
+        16'h0004, 16'h0005, 16'h0006, 16'h0007, 16'h0008, 16'h0009,
+        16'h0010, 16'h0011, 16'h0012, 16'h0013,
+        16'h0014, 16'h0015
+    };
+
+    typedef enum logic [2:0] {
         IDLE,
+        DECODE,
         ACCESS,
         SRAM,
+        RETURN,
         ACKNOWLEDGE
     } state_t;
 
     state_t        state_q;
     logic [1:0]    sram_step_q;
-    logic          sram_issue;
-    logic          sram_done;
     logic          request_seen;
     logic          start;
+    logic          decoding;
+    logic          sram_capture;
+    logic          idle_q;
 
     logic          capture_clk;
     logic          write_q;
     logic [15:0]   address_q;
     logic [31:0]   write_data_q;
 
-    logic          select_ctrl;
-    logic          select_status;
-    logic [5:0]    select_counter;
-    logic [3:0]    select_weight;
-    logic          select_road;
-    logic          select_overlap;
-    logic          select_offset;
-    logic          select_lut;
-    logic [1:0]    offset_station;
-    logic [1:0]    lut_lane;
-    logic          sram_target;
-    logic          sram_allowed;
-    logic          register_write;
-    logic          refusal;
+    logic [REGISTERS-1:0] register_match;
+    logic [2:0]           offset_match;
+    logic [LANES-1:0]     lut_match;
+    logic                 sram_match;
+    logic                 sram_allowed;
 
+    logic                 strobe_clk;
+    logic [REGISTERS-1:0] write_enable_q;
+    logic [REGISTERS-1:0] read_select_q;
+    logic                 refusal_q;
+    logic                 sram_go_q;
+
+    logic                 sram_select_clk;
+    logic [2:0]           offset_select_q;
+    logic [2*LANES-1:0]   lut_select_q;
+
+    logic [31:0]   register_value [REGISTERS];
     logic [31:0]   register_read;
     logic [31:0]   sram_read;
-    logic [15:0]   offset_word;
-    logic [63:0]   lut_word;
+    logic          sram_word_clk;
+    logic [31:0]   sram_word_q;
     logic          read_load;
     logic [31:0]   read_next;
     logic          read_clk;
@@ -102,7 +123,6 @@ module tyne_regs #(
     logic          overlap_clk;
 
     logic [COUNTERS-1:0] counter_event;
-    logic [COUNTERS-1:0] counter_clear;
     logic [15:0]         counter [COUNTERS];
 
     // Request from the front end
@@ -112,7 +132,9 @@ module tyne_regs #(
         .sync_out (request_seen)
     );
 
-    assign start = (state_q == IDLE) & request_seen;
+    assign start        = (state_q == IDLE) & request_seen;
+    assign decoding     = state_q == DECODE;
+    assign sram_capture = (state_q == SRAM) & (sram_step_q == 2'd2);
 
     // The held fields come from cfg_clk, so they are copied only once the
     // synchronized request shows that they are stable.
@@ -129,29 +151,6 @@ module tyne_regs #(
         write_data_q <= hold_write_data;
     end
 
-    // Address decode
-    assign select_ctrl    = address_q == 16'h0000;
-    assign select_status  = address_q == 16'h0001;
-    assign select_road    = address_q == 16'h0014;
-    assign select_overlap = address_q == 16'h0015;
-
-    always_comb begin
-        for (int i = 0; i < COUNTERS; i++)
-            select_counter[i] = address_q == 16'(16'h0004 + i);
-        for (int e = 0; e < 4; e++)
-            select_weight[e] = address_q == 16'(16'h0010 + e);
-    end
-
-    assign offset_station = address_q[9:8];
-    assign lut_lane       = address_q[10:9];
-    assign select_offset  = (address_q[15:10] == 6'b000100) && (offset_station != 2'd3);
-    assign select_lut     = (address_q[15:11] == 5'b00100) && (32'(lut_lane) < LANES);
-    assign sram_target    = select_offset | select_lut;
-    assign sram_allowed   = ~run & idle;
-
-    assign register_write = (state_q == ACCESS) & write_q & ~sram_target;
-    assign refusal        = (state_q == ACCESS) & sram_target & ~sram_allowed;
-
     // Sequencer
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -162,10 +161,13 @@ module tyne_regs #(
             case (state_q)
                 IDLE: begin
                     if (start)
-                        state_q <= ACCESS;
+                        state_q <= DECODE;
+                end
+                DECODE: begin
+                    state_q <= ACCESS;
                 end
                 ACCESS: begin
-                    if (sram_target & sram_allowed) begin
+                    if (sram_go_q) begin
                         state_q <= SRAM;
                     end else begin
                         state_q <= ACKNOWLEDGE;
@@ -173,11 +175,16 @@ module tyne_regs #(
                     end
                 end
                 SRAM: begin
-                    sram_step_q <= sram_step_q + 2'd1;
-                    if (sram_done) begin
-                        state_q <= ACKNOWLEDGE;
-                        ack     <= 1'b1;
+                    if (sram_capture) begin
+                        state_q     <= RETURN;
+                        sram_step_q <= '0;
+                    end else begin
+                        sram_step_q <= sram_step_q + 2'd1;
                     end
+                end
+                RETURN: begin
+                    state_q <= ACKNOWLEDGE;
+                    ack     <= 1'b1;
                 end
                 ACKNOWLEDGE: begin
                     if (!request_seen) begin
@@ -185,68 +192,145 @@ module tyne_regs #(
                         ack     <= 1'b0;
                     end
                 end
+                default: begin
+                    state_q <= IDLE;
+                end
             endcase
         end
     end
 
-    // SRAM ports; the word is in the wrapper's capture register three
-    // cycles after the single request cycle
-    assign sram_issue = (state_q == SRAM) & (sram_step_q == 2'd0);
-    assign sram_done  = (state_q == SRAM) & (sram_step_q == 2'd3);
-
-    always_comb begin
-        for (int k = 0; k < 3; k++)
-            offset_request[k] = sram_issue & select_offset & (offset_station == 2'(k));
-        for (int k = 0; k < LANES; k++)
-            lut_request[k] = sram_issue & select_lut & (lut_lane == 2'(k));
+    // The pipeline's idle is sampled a cycle early. With run at 0 no cluster
+    // can be taken, and only a write here can set run, so a pipeline seen
+    // idle is still idle when the SRAM strobe leaves a cycle later.
+    always_ff @(posedge clk) begin
+        if (!reset_n)
+            idle_q <= 1'b0;
+        else
+            idle_q <= idle;
     end
 
-    assign offset_write      = offset_request & {3{write_q}};
+    // Address decode
+    always_comb begin
+        for (int i = 0; i < REGISTERS; i++)
+            register_match[i] = address_q == REGISTER_ADDRESS[i];
+        for (int k = 0; k < 3; k++)
+            offset_match[k] = (address_q[15:10] == 6'b000100) && (address_q[9:8] == 2'(k));
+        for (int k = 0; k < LANES; k++)
+            lut_match[k] = (address_q[15:11] == 5'b00100) && (address_q[10:9] == 2'(k));
+    end
+
+    assign sram_match   = (|offset_match) | (|lut_match);
+    assign sram_allowed = ~run & idle_q;
+
+    // Strobes for the access cycle, cleared after it; every gate is opened
+    // in reset so that the synchronous reset reaches the gated flops.
+    tyne_clock_gate u_strobe_gate (
+        .clk         (clk),
+        .enable      (~reset_n | decoding | (state_q == ACCESS)),
+        .test_enable (scan_en),
+        .gated_clk   (strobe_clk)
+    );
+
+    always_ff @(posedge strobe_clk) begin
+        if (!reset_n || !decoding) begin
+            write_enable_q <= '0;
+            read_select_q  <= '0;
+            refusal_q      <= 1'b0;
+            sram_go_q      <= 1'b0;
+            offset_request <= '0;
+            offset_write   <= '0;
+            lut_request    <= '0;
+            lut_write      <= '0;
+        end else begin
+            write_enable_q <= register_match & {REGISTERS{write_q}};
+            read_select_q  <= register_match & {REGISTERS{~write_q}};
+            refusal_q      <= sram_match & ~sram_allowed;
+            sram_go_q      <= sram_match & sram_allowed;
+            offset_request <= offset_match & {3{sram_allowed}};
+            offset_write   <= offset_match & {3{sram_allowed & write_q}};
+            lut_request    <= lut_match & {LANES{sram_allowed}};
+            lut_write      <= lut_match & {LANES{sram_allowed & write_q}};
+        end
+    end
+
+    // SRAM read selects, held until the word is captured
+    tyne_clock_gate u_sram_select_gate (
+        .clk         (clk),
+        .enable      (~reset_n | decoding | sram_capture),
+        .test_enable (scan_en),
+        .gated_clk   (sram_select_clk)
+    );
+
+    always_ff @(posedge sram_select_clk) begin
+        if (!reset_n || !decoding) begin
+            offset_select_q <= '0;
+            lut_select_q    <= '0;
+        end else begin
+            offset_select_q <= offset_match & {3{sram_allowed & ~write_q}};
+            for (int k = 0; k < LANES; k++) begin
+                lut_select_q[2*k]     <= lut_match[k] & sram_allowed & ~write_q & ~address_q[0];
+                lut_select_q[2*k + 1] <= lut_match[k] & sram_allowed & ~write_q & address_q[0];
+            end
+        end
+    end
+
+    // SRAM address and data straight from the copied request
     assign offset_address    = address_q[7:0];
     assign offset_write_data = write_data_q[15:0];
-    assign lut_write         = lut_request & {LANES{write_q}};
     assign lut_half          = address_q[0];
     assign lut_address       = address_q[8:1];
     assign lut_write_data    = write_data_q;
 
-    // Read data
+    // SRAM word, first read level
     always_comb begin
-        offset_word = offset_read_data[15:0];
-        for (int k = 1; k < 3; k++) begin
-            if (offset_station == 2'(k))
-                offset_word = offset_read_data[16*k +: 16];
+        sram_read = '0;
+        for (int k = 0; k < 3; k++) begin
+            if (offset_select_q[k])
+                sram_read = sram_read | {16'h0000, offset_read_data[16*k +: 16]};
         end
-        lut_word = lut_read_data[63:0];
-        for (int k = 1; k < LANES; k++) begin
-            if (lut_lane == 2'(k))
-                lut_word = lut_read_data[64*k +: 64];
+        for (int k = 0; k < LANES; k++) begin
+            for (int h = 0; h < 2; h++) begin
+                if (lut_select_q[2*k + h])
+                    sram_read = sram_read | lut_read_data[64*k + 32*h +: 32];
+            end
         end
     end
 
-    assign sram_read = select_offset ? {16'h0000, offset_word} : (lut_half ? lut_word[63:32] : lut_word[31:0]);
+    tyne_clock_gate u_sram_word_gate (
+        .clk         (clk),
+        .enable      (sram_capture),
+        .test_enable (scan_en),
+        .gated_clk   (sram_word_clk)
+    );
+
+    always_ff @(posedge sram_word_clk) begin
+        sram_word_q <= sram_read;
+    end
+
+    // Register read
+    always_comb begin
+        register_value[CTRL]    = {30'd0, sector, run};
+        register_value[STATUS]  = {30'd0, idle_q, refused_q};
+        for (int i = 0; i < COUNTERS; i++)
+            register_value[FIRST_COUNTER + i] = {16'h0000, counter[i]};
+        for (int e = 0; e < 4; e++)
+            register_value[FIRST_WEIGHT + e] = weight[e];
+        register_value[ROAD]    = road;
+        register_value[OVERLAP] = {14'd0, min_lanes, tolerance};
+    end
 
     always_comb begin
         register_read = '0;
-        if (select_ctrl)
-            register_read = {30'd0, sector, run};
-        if (select_status)
-            register_read = {30'd0, idle, refused_q};
-        for (int i = 0; i < COUNTERS; i++) begin
-            if (select_counter[i])
-                register_read = {16'h0000, counter[i]};
+        for (int i = 0; i < REGISTERS; i++) begin
+            if (read_select_q[i])
+                register_read = register_read | register_value[i];
         end
-        for (int e = 0; e < 4; e++) begin
-            if (select_weight[e])
-                register_read = weight[e];
-        end
-        if (select_road)
-            register_read = road;
-        if (select_overlap)
-            register_read = {14'd0, min_lanes, tolerance};
     end
 
-    assign read_load = ~write_q & (((state_q == ACCESS) & ~(sram_target & sram_allowed)) | sram_done);
-    assign read_next = sram_done ? sram_read : (sram_target ? 32'h0000_0000 : register_read);
+    // Read data, second level; a refused SRAM read or a hole has no select
+    // set and so returns 0
+    assign read_load = ~write_q & (((state_q == ACCESS) & ~sram_go_q) | (state_q == RETURN));
+    assign read_next = (state_q == RETURN) ? sram_word_q : register_read;
 
     tyne_clock_gate u_read_gate (
         .clk         (clk),
@@ -259,11 +343,10 @@ module tyne_regs #(
         read_data_hold <= read_next;
     end
 
-    // Configuration registers; every gate is opened in reset so that the
-    // synchronous reset reaches the gated flops.
+    // Configuration registers
     tyne_clock_gate u_ctrl_gate (
         .clk         (clk),
-        .enable      (~reset_n | (register_write & select_ctrl)),
+        .enable      (~reset_n | write_enable_q[CTRL]),
         .test_enable (scan_en),
         .gated_clk   (ctrl_clk)
     );
@@ -280,7 +363,7 @@ module tyne_regs #(
 
     tyne_clock_gate u_status_gate (
         .clk         (clk),
-        .enable      (~reset_n | refusal | (register_write & select_status)),
+        .enable      (~reset_n | refusal_q | write_enable_q[STATUS]),
         .test_enable (scan_en),
         .gated_clk   (status_clk)
     );
@@ -288,7 +371,7 @@ module tyne_regs #(
     always_ff @(posedge status_clk) begin
         if (!reset_n)
             refused_q <= 1'b0;
-        else if (refusal)
+        else if (refusal_q)
             refused_q <= 1'b1;
         else if (write_data_q[0])
             refused_q <= 1'b0;
@@ -300,7 +383,7 @@ module tyne_regs #(
 
         tyne_clock_gate u_weight_gate (
             .clk         (clk),
-            .enable      (~reset_n | (register_write & select_weight[e])),
+            .enable      (~reset_n | write_enable_q[FIRST_WEIGHT + e]),
             .test_enable (scan_en),
             .gated_clk   (weight_clk)
         );
@@ -319,7 +402,7 @@ module tyne_regs #(
 
     tyne_clock_gate u_road_gate (
         .clk         (clk),
-        .enable      (~reset_n | (register_write & select_road)),
+        .enable      (~reset_n | write_enable_q[ROAD]),
         .test_enable (scan_en),
         .gated_clk   (road_clk)
     );
@@ -333,7 +416,7 @@ module tyne_regs #(
 
     tyne_clock_gate u_overlap_gate (
         .clk         (clk),
-        .enable      (~reset_n | (register_write & select_overlap)),
+        .enable      (~reset_n | write_enable_q[OVERLAP]),
         .test_enable (scan_en),
         .gated_clk   (overlap_clk)
     );
@@ -354,23 +437,24 @@ module tyne_regs #(
     assign counter_event[EVICT1]   = evict1_event;
     assign counter_event[EVICT3]   = evict3_event;
     assign counter_event[CANCELS]  = cancel_event;
-    assign counter_event[REFUSALS] = refusal;
+    assign counter_event[REFUSALS] = refusal_q;
 
     for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+        logic        counter_clear;
         logic        counter_clk;
         logic [15:0] counter_q;
 
-        assign counter_clear[i] = register_write & select_counter[i];
+        assign counter_clear = write_enable_q[FIRST_COUNTER + i];
 
         tyne_clock_gate u_counter_gate (
             .clk         (clk),
-            .enable      (~reset_n | counter_clear[i] | counter_event[i]),
+            .enable      (~reset_n | counter_clear | counter_event[i]),
             .test_enable (scan_en),
             .gated_clk   (counter_clk)
         );
 
         always_ff @(posedge counter_clk) begin
-            if (!reset_n || counter_clear[i])
+            if (!reset_n || counter_clear)
                 counter_q <= '0;
             else if (counter_q != 16'hffff)
                 counter_q <= counter_q + 16'd1;
