@@ -23,6 +23,7 @@ FLAG_WINDOW = 1
 FLAG_RESET = 2
 FLAG_THROUGHPUT = 4
 FLAG_POWER = 8
+FLAG_PHASE_SHIFT = 4
 
 KIND_SEED_REGISTER = 1
 KIND_RUN = 2
@@ -43,6 +44,7 @@ class Cycle:
     ovl: int = None
     rst_n: int = 1
     cfg_rst_n: int = 1
+    reset_phase: int = 0
 
 
 class Pins:
@@ -57,9 +59,12 @@ class Pins:
         self.cycles[cycle].clusters[station] = cluster
         return True
 
-    def reset(self, first, length, pin="rst_n"):
+    def reset(self, first, length, pin="rst_n", phase=0):
+        """phase, 0 to 7: the fall comes phase sixteenths of a clk period
+        after the falling edge, still before the edge that samples it."""
         for cycle in range(first, first + length):
             setattr(self.cycles[cycle], pin, 0)
+        self.cycles[first].reset_phase = phase
 
 
 def clip(strip):
@@ -227,6 +232,7 @@ class Case:
                 assert expected.cand_valid == (1 << model.LANES) - 1, f"{self.name}: lane idle at {index}"
             if power and power[0] <= index < power[1]:
                 flags |= FLAG_POWER
+            flags |= cycle.reset_phase << FLAG_PHASE_SHIFT
             self.stream.append(pack_line(flags, cycle, expected, alternative))
 
             busy = any(cluster is not None for cluster in cycle.clusters) or cycle.ovl is not None
@@ -566,7 +572,7 @@ def run_former():
     weights = weights_near_half(rng)
     road = 0x28282808
     case.configure(weights, road, 0)
-    pins = Pins(420)
+    pins = Pins(540)
     ring = 1
 
     def put(at, station, strip, tag, ring_bit=ring):
@@ -669,6 +675,35 @@ def run_former():
     put(base + 1, 2, 13, 1, ring_bit=0)
     put(base + 2, 1, 10, 1, ring_bit=0)
     put(base + 3, 1, 14, 1, ring_bit=0)
+
+    # The only free slot at each position: a new tag takes it while the other
+    # three stay live, with no eviction, and their seeds still pair
+    base = 350
+    for free in range(4):
+        tags = iter(range(16))
+        openings = []
+        for slot in range(4):
+            if slot < free:
+                openings.append((slot, next(tags), False))
+                openings.append((slot + 13, next(tags), True))
+            elif slot == free:
+                openings.append((slot, next(tags), False))
+            else:
+                openings.append((slot, next(tags), True))
+        openings.append((free + 13, next(tags), True))
+        seeds = []
+        for at, tag, paired in openings:
+            strip = 20 + 6 * tag
+            put(base + at, 0, strip, tag)
+            put(base + at, 2, strip + 1, tag)
+            if paired:
+                seeds.append((at + 9, max(free + 10, at - 3), tag, strip))
+        taken = set()
+        for last, first, tag, strip in sorted(seeds):
+            at = next(at for at in range(first, last + 1) if at not in taken)
+            taken.add(at)
+            put(base + at, 1, strip, tag)
+        base += 45
 
     case.segment(pins.cycles)
     case.stop()
@@ -1022,6 +1057,36 @@ def run_regs():
         for counter in model.COUNTERS:
             case.write(counter, 0)
         case.read(model.STATUS)
+
+    case.note("STATUS.idle while only the stations and the former are busy")
+    case.configure(weights, 0x10101010, 0)
+    pins = Pins(460)
+    for at in range(2, len(pins.cycles)):
+        pins.put(at, 1, cluster(rng, 1, 40 + at % 9, at % 16))
+        if at % 2:
+            pins.put(at, 0, cluster(rng, 1, 40 + at % 7, (at + 8) % 16))
+    reads = {20 + 52 * n: [("R", model.STATUS)] for n in range(8)}
+    case.segment(pins.cycles, actions=reads)
+    case.stop()
+    case.read(model.STATUS)
+
+    # A seed every 17 cycles keeps the block busy without a gap, and in each
+    # period one cycle has only a candidate in the output register. Reads 52
+    # cycles apart step through every phase of the period twice.
+    case.note("STATUS.idle while only a lane output register is busy")
+    case.configure(weights, 0x10101010, 0)
+    period = model.CANDIDATE_DELAY
+    pins = Pins(1860)
+    for at in range(2, len(pins.cycles), period):
+        strip = rng.randrange(20, 100)
+        tag = at % 16
+        pins.put(at, 0, cluster(rng, 1, strip + 1, tag))
+        pins.put(at, 1, cluster(rng, 1, strip, tag))
+        pins.put(at, 2, cluster(rng, 1, strip - 1, tag))
+    reads = {20 + (3 * period + 1) * n: [("R", model.STATUS)] for n in range(2 * period)}
+    case.segment(pins.cycles, actions=reads)
+    case.stop()
+    case.read(model.STATUS)
     case.save("registers, counters, SRAM access, writes while running")
 
 
@@ -1045,6 +1110,8 @@ def pins_copy(pins, twin_pins, rng):
 def run_resets():
     case = Case("resets", 108)
     rng = case.random
+    case.note("outputs hold from a reset fall to their clock's next edge, judged at every fall")
+    case.script.append("M 6 3")
     case.note("from whatever state the block starts in, with both resets asserted from power-up")
     case.idle(12)
     case.reset(RESET_BOTH)
@@ -1061,6 +1128,16 @@ def run_resets():
         for address in range(model.WEIGHT0, model.WEIGHT0 + 4):
             case.write(address, rng.getrandbits(32))
         case.reset(which)
+        for address in range(model.WEIGHT0, model.WEIGHT0 + 4):
+            case.read(address)
+
+    case.note("capture mode: test_mode takes the resets straight from the pins")
+    for which in (RESET_CORE, RESET_BOTH):
+        for address in range(model.WEIGHT0, model.WEIGHT0 + 4):
+            case.write(address, rng.getrandbits(32))
+        case.script.append(f"Y {which:x}")
+        case.resets += 1
+        case.core.reset()
         for address in range(model.WEIGHT0, model.WEIGHT0 + 4):
             case.read(address)
 
@@ -1090,7 +1167,8 @@ def run_resets():
             value = rng.getrandbits(32)
             case.write(register, value)
             after = 0 if which & RESET_CORE else value
-            case.script.append(f"U {which:x} {delay:x} {register:04x} {value:08x} {after:08x}")
+            phase = (5 * delay + which) % 8
+            case.script.append(f"U {which:x} {delay:x} {register:04x} {value:08x} {after:08x} {phase:x}")
             case.transfers += 1
             case.resets += 1
             if which & RESET_CORE:
@@ -1118,18 +1196,19 @@ def run_resets():
                 case.read(offset_address(station, word))
         case.write(offset_address(station, target), words[target])
 
-    case.note("resets in mid-traffic")
+    case.note("resets in mid-traffic, falling at several points of the low half of clk")
     weights = weights_near_half(rng)
     road = 0x14121110
     overlap = (1 << 16) | 32
-    for which in (RESET_CORE, RESET_PORT, RESET_BOTH):
-        case.configure(weights, road, overlap, sector=1)
+    for which, phase, sector in ((RESET_CORE, 0, 1), (RESET_PORT, 5, 1), (RESET_BOTH, 7, 1),
+                                 (RESET_CORE, 3, 0), (RESET_PORT, 1, 0), (RESET_BOTH, 6, 0)):
+        case.configure(weights, road, overlap, sector=sector)
         length = 180
         pins = sustained(rng, length)
         if which & RESET_CORE:
-            pins.reset(70, CORE_RESET_CYCLES)
+            pins.reset(70, CORE_RESET_CYCLES, phase=phase)
         if which & RESET_PORT:
-            pins.reset(70, PORT_RESET_CYCLES, pin="cfg_rst_n")
+            pins.reset(70, PORT_RESET_CYCLES, pin="cfg_rst_n", phase=phase)
         twin = sustained(rng, length)
         extend(twin, len(pins.cycles))
         with_records(case, pins, pins_copy(pins, twin, rng), weights, road, overlap, nudged(rng, offsets, 20))
@@ -1150,6 +1229,7 @@ A run reads NAME_SEED.script, or else NAME.script, and the .stream of the same n
 Script lines, numbers in hex:
   B us                                  watchdog
   X which                               reset pulse at minimum length: 1 rst_n, 2 cfg_rst_n, 3 both
+  Y which                               as X, with test_mode at 1 around the pulse
   I cycles                              wait, in cfg_clk cycles
   W address data                        write
   R address value mask                  read, data under mask equal to value
@@ -1161,14 +1241,20 @@ Script lines, numbers in hex:
   Z                                     wait for the end of the segment, judge its window
   T which delay abandon 1 address data  write with a reset asserted delay cfg_clk cycles after
                                         its request; abandon 1 drops the request at the reset
-  U which delay address before after    read with a reset, giving before or after
+  U which delay address before after phase
+                                        read with a reset, giving before or after; the reset
+                                        falls phase sixteenths of a cfg_clk period after its
+                                        falling edge
+  M clk cfg_clk                         at least this many reset falls between clock edges
+                                        must find the outputs of each clock active
   C address a1 a2 b1 b2                 read after T: a1 or a2 if T was acknowledged in time,
                                         else b1 or b2
 
-Stream lines, 424 bits from the top: flags (8: window, reset, throughput, power window),
-rst_n, cfg_rst_n, stations 1 to 3 (43 each: valid, ring, strip, q-, q0, q+, crossing),
-ovl_in (24), expected candidates (99) and record (24), their old alternatives (99, 24),
-latency of lanes 2 to 0 (5 each).
+Stream lines, 424 bits from the top: flags (8: window, reset, throughput, power window,
+then the delay of the line's reset pins after the falling edge of clk, 3 bits, in sixteenths
+of a clk period), rst_n, cfg_rst_n, stations 1 to 3 (43 each: valid, ring, strip, q-, q0, q+,
+crossing), ovl_in (24), expected candidates (99) and record (24), their old alternatives
+(99, 24), latency of lanes 2 to 0 (5 each).
 """
 
 

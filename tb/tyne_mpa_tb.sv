@@ -30,6 +30,7 @@ module tyne_mpa_tb;
   localparam int FLAG_RESET = 1;
   localparam int FLAG_THROUGHPUT = 2;
   localparam int FLAG_POWER = 3;
+  localparam int FLAG_PHASE_LSB = 4;
 
   // Pins
   logic clk = 1'b0;
@@ -57,6 +58,7 @@ module tyne_mpa_tb;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
   logic [8:0] scan_out;
+  logic test_mode = 1'b0;
 
   assign rst_n = script_rst_n & stream_rst_n;
   assign cfg_rst_n = script_cfg_rst_n & stream_cfg_rst_n;
@@ -77,7 +79,7 @@ module tyne_mpa_tb;
     .ovl_out_valid(ovl_out_valid), .ovl_out_data(ovl_out_data),
     .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n), .cfg_req(cfg_req), .cfg_write(cfg_write),
     .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_ack(cfg_ack), .cfg_rdata(cfg_rdata),
-    .scan_en(1'b0), .test_mode(1'b0), .scan_in(9'd0), .scan_out(scan_out)
+    .scan_en(1'b0), .test_mode(test_mode), .scan_in(9'd0), .scan_out(scan_out)
   );
 
   // Run selection and bench randomness
@@ -132,6 +134,18 @@ module tyne_mpa_tb;
   bit segment_done = 1'b0;
   longint cycle_count = 0;
   longint segment_base = 0;
+
+  // Reset pins of a stream line, applied a phase after the falling edge
+  logic phased_rst_n = 1'b1;
+  logic phased_cfg_rst_n = 1'b1;
+  real phased_ns = 0.0;
+  event phased_reset;
+
+  always @(phased_reset) begin
+    #(phased_ns);
+    stream_rst_n = phased_rst_n;
+    stream_cfg_rst_n = phased_cfg_rst_n;
+  end
 
   // Window of a register write while running
   bit window_armed = 1'b0;
@@ -233,8 +247,14 @@ module tyne_mpa_tb;
       station[1] = line[ST2_LSB +: 43];
       station[2] = line[ST3_LSB +: 43];
       {ovl_in_valid, ovl_in_data} = line[OVL_IN_LSB +: 24];
-      stream_rst_n = line[RST_BIT];
-      stream_cfg_rst_n = line[CFG_RST_BIT];
+      // A phase moves the reset pins of the line later into the low half of clk
+      phased_rst_n = line[RST_BIT];
+      phased_cfg_rst_n = line[CFG_RST_BIT];
+      phased_ns = real'(line[FLAGS_LSB + FLAG_PHASE_LSB +: 3]) * period_ns / 16.0;
+      if (phased_ns == 0.0) begin
+        stream_rst_n = phased_rst_n;
+        stream_cfg_rst_n = phased_cfg_rst_n;
+      end else ->phased_reset;
 
       segment_index++;
       if (segment_index == segment_count) begin
@@ -324,6 +344,76 @@ module tyne_mpa_tb;
     if (judge_cfg && core_held >= 3) fail("cfg_ack rose while the core is in reset");
     if (judge_cfg && !cfg_req && $realtime - last_reset_ns > 200.0) fail("cfg_ack rose with no request");
   end
+
+  // Both resets are synchronized on assertion, so an output may change only
+  // at a rising edge of its own clock, however its reset pins fall. The
+  // outputs are taken 1 ps after each edge, and a fall within that 1 ps is
+  // not judged, since the edge itself may still be changing them. Only a run
+  // whose script asks for it pays for the extra events.
+  bit hold_judged = 1'b0;
+  logic [122:0] core_outputs;
+  logic [32:0] port_outputs;
+  logic [122:0] core_settled;
+  logic [32:0] port_settled;
+  bit core_watch = 1'b0;
+  bit port_watch = 1'b0;
+  real clk_rise_ns = -1.0;
+  real cfg_clk_rise_ns = -1.0;
+  int core_falls_active = 0;
+  int port_falls_active = 0;
+  int core_falls_needed = 0;
+  int port_falls_needed = 0;
+
+  assign core_outputs = {cand_valid, cand_data, ovl_out_valid, ovl_out_data};
+  assign port_outputs = {cfg_ack, cfg_rdata};
+
+  task automatic judge_core_hold();
+    if (core_outputs != core_settled)
+      fail($sformatf("%s: candidates and record changed from %h to %h after a reset fall, before the next clk edge",
+                     test_name, core_settled, core_outputs));
+  endtask
+
+  task automatic judge_port_hold();
+    if (port_outputs != port_settled)
+      fail($sformatf("%s: cfg_ack and cfg_rdata changed from %h to %h after a reset fall, before the next cfg_clk edge",
+                     test_name, port_settled, port_outputs));
+  endtask
+
+  always @(posedge clk)
+    if (hold_judged) begin
+      if (core_watch) judge_core_hold();
+      core_watch = 1'b0;
+      clk_rise_ns = $realtime;
+      #0.001;
+      core_settled = core_outputs;
+    end
+
+  always @(posedge cfg_clk)
+    if (hold_judged) begin
+      if (port_watch) judge_port_hold();
+      port_watch = 1'b0;
+      cfg_clk_rise_ns = $realtime;
+      #0.001;
+      port_settled = port_outputs;
+    end
+
+  always @(negedge rst_n or negedge cfg_rst_n)
+    if (hold_judged) begin
+      if (judge_core && $realtime > clk_rise_ns + 0.0015) begin
+        judge_core_hold();
+        core_watch = 1'b1;
+        if (core_settled != '0) core_falls_active++;
+      end
+      if (judge_cfg && $realtime > cfg_clk_rise_ns + 0.0015) begin
+        judge_port_hold();
+        port_watch = 1'b1;
+        if (port_settled != '0) port_falls_active++;
+      end
+    end
+
+  always @(core_outputs) if (core_watch) judge_core_hold();
+
+  always @(port_outputs) if (port_watch) judge_port_hold();
 
   // Register port monitor
   bit transfer_read = 1'b0;
@@ -438,7 +528,8 @@ module tyne_mpa_tb;
   // through the reset or abandons it when the reset asserts.
   task automatic reset_sweep(input int which, input int delay, input int abandon, input bit write,
                              input logic [15:0] address, input logic [31:0] data,
-                             input logic [31:0] value_before, input logic [31:0] value_after);
+                             input logic [31:0] value_before, input logic [31:0] value_after,
+                             input int phase);
     real assert_ns, release_ns;
     bit seen;
     assert_ns = 1.0e12;
@@ -449,6 +540,7 @@ module tyne_mpa_tb;
     fork
       begin
         repeat (delay) @(negedge cfg_clk);
+        #(real'(phase) * 12.5 / 8.0);
         assert_ns = $realtime;
         if (abandon && !seen) cfg_req = 1'b0;
         pulse_reset(which);
@@ -525,11 +617,24 @@ module tyne_mpa_tb;
                            transfer_done ? field[1] : field[3], transfer_done ? field[2] : field[4]));
         end
         "T": reset_sweep(field[0], field[1], field[2], field[3][0], field[4][15:0], field[5],
-                         field[5], field[5]);
-        "U": reset_sweep(field[0], field[1], 0, 1'b0, field[2][15:0], '0, field[3], field[4]);
+                         field[5], field[5], 0);
+        "U": reset_sweep(field[0], field[1], 0, 1'b0, field[2][15:0], '0, field[3], field[4], field[5]);
+        "M": begin
+          hold_judged = 1'b1;
+          core_falls_needed = field[0];
+          port_falls_needed = field[1];
+        end
         "X": begin
           pulse_reset(field[0]);
           judge_cfg = 1'b1;
+          @(negedge cfg_clk);
+        end
+        "Y": begin
+          test_mode = 1'b1;
+          @(negedge cfg_clk);
+          pulse_reset(field[0]);
+          @(negedge cfg_clk);
+          test_mode = 1'b0;
           @(negedge cfg_clk);
         end
         "I": repeat (field[0]) @(negedge cfg_clk);
@@ -598,6 +703,13 @@ module tyne_mpa_tb;
     if (power_start_ns >= 0.0) begin
       $display("FIGURE power_window_start_ns %0.1f", power_start_ns);
       $display("FIGURE power_window_end_ns %0.1f", power_end_ns);
+    end
+    if (hold_judged) begin
+      $display("reset falls between clock edges with outputs active: %0d judged on clk, %0d on cfg_clk",
+               core_falls_active, port_falls_active);
+      if (core_falls_active < core_falls_needed || port_falls_active < port_falls_needed)
+        fail($sformatf("%s: fewer reset falls with outputs active than the %0d and %0d that the script asks for",
+                       test_name, core_falls_needed, port_falls_needed));
     end
     if (handshakes > 0)
       $display("register port: cfg_ack rose %0d to %0d cfg_clk cycles after cfg_req, handshakes took %0d to %0d",
