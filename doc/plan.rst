@@ -383,7 +383,9 @@ Scan shift runs both clocks at 40 ns (25 MHz) on the same ports.
 Each domain has an active-low reset, ``rst_n`` and ``cfg_rst_n``. Each is
 synchronized to its clock on both edges by a two-flop ``tyne_reset_sync``,
 and every register of the domain is reset synchronously from its output.
-A reset therefore asserts two to three clock edges after its pin falls and
+In the core, each unit takes the synchronized reset through a register of
+its own, so that no reset net spans the die within one cycle.
+A reset therefore asserts three to four clock edges after its pin falls and
 releases two to three edges after it rises, and no output or SRAM strobe
 ever changes between clock edges. This costs the clocks having to run
 during reset, which the integration notes require.

@@ -62,6 +62,15 @@ module tyne_mpa #(
     logic                 cfg_reset_n;
     logic                 core_reset_seen;
     logic                 front_reset_n;
+    logic                 station1_reset_n;
+    logic                 station2_reset_n;
+    logic                 station3_reset_n;
+    logic                 former_reset_n;
+    logic                 lane0_reset_n;
+    logic                 lane1_reset_n;
+    logic                 lane2_reset_n;
+    logic                 overlap_reset_n;
+    logic                 regs_reset_n;
 
     logic                 run;
     logic                 sector;
@@ -160,10 +169,34 @@ module tyne_mpa #(
 
     assign front_reset_n = cfg_reset_n & core_reset_seen;
 
+    // Reset distribution
+    //
+    // Each unit takes the synchronized reset through a register of its own,
+    // so that no reset net has to cross the die within one cycle. The keep
+    // attribute stops synthesis from merging these equal registers.
+    (* keep *)
+    always_ff @(posedge clk) station1_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) station2_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) station3_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) former_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) lane0_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) lane1_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) lane2_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) overlap_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) regs_reset_n <= reset_n;
+
     // Stations
     tyne_station #(.STATION(1)) u_station1 (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (station1_reset_n),
         .scan_en         (scan_en),
         .run             (run),
         .in_valid        (st1_valid),
@@ -189,7 +222,7 @@ module tyne_mpa #(
 
     tyne_station #(.STATION(2)) u_station2 (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (station2_reset_n),
         .scan_en         (scan_en),
         .run             (run),
         .in_valid        (st2_valid),
@@ -215,7 +248,7 @@ module tyne_mpa #(
 
     tyne_station #(.STATION(3)) u_station3 (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (station3_reset_n),
         .scan_en         (scan_en),
         .run             (run),
         .in_valid        (st3_valid),
@@ -242,7 +275,7 @@ module tyne_mpa #(
     // Triplet former
     tyne_former #(.LANES(LANES)) u_former (
         .clk                    (clk),
-        .reset_n                (reset_n),
+        .reset_n                (former_reset_n),
         .scan_en                (scan_en),
         .early1_valid           (early1_valid),
         .early1_strip           (early1_strip),
@@ -290,7 +323,7 @@ module tyne_mpa #(
     // Sagitta lanes
     tyne_lane #(.LANE(0)) u_lane0 (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (lane0_reset_n),
         .scan_en         (scan_en),
         .operand_valid   (operand_valid[0]),
         .x1              (operand_x1[15:0]),
@@ -318,7 +351,7 @@ module tyne_mpa #(
 
     tyne_lane #(.LANE(1)) u_lane1 (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (lane1_reset_n),
         .scan_en         (scan_en),
         .operand_valid   (operand_valid[1]),
         .x1              (operand_x1[31:16]),
@@ -346,7 +379,7 @@ module tyne_mpa #(
 
     tyne_lane #(.LANE(2)) u_lane2 (
         .clk             (clk),
-        .reset_n         (reset_n),
+        .reset_n         (lane2_reset_n),
         .scan_en         (scan_en),
         .operand_valid   (operand_valid[2]),
         .x1              (operand_x1[47:32]),
@@ -375,7 +408,7 @@ module tyne_mpa #(
     // Ghost cancellation
     tyne_overlap u_overlap (
         .clk                    (clk),
-        .reset_n                (reset_n),
+        .reset_n                (overlap_reset_n),
         .scan_en                (scan_en),
         .sector                 (sector),
         .tolerance              (tolerance),
@@ -399,7 +432,7 @@ module tyne_mpa #(
     // Registers and register port
     tyne_regs #(.LANES(LANES)) u_regs (
         .clk               (clk),
-        .reset_n           (reset_n),
+        .reset_n           (regs_reset_n),
         .scan_en           (scan_en),
         .request_async     (port_request),
         .hold_write        (hold_write),

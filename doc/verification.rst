@@ -1,0 +1,125 @@
+Verification
+============
+
+The block is verified at its pins against a model written from
+:doc:`plan` and :doc:`interface`. ``model/tyne_model.py`` is exact to the
+bit and to the ``clk`` cycle. A register transfer is applied whole between
+two cycles, because the specification leaves the handshake's cycle counts
+open. ``model/gen_cases.py`` writes each bench run's script and expected
+stream into ``tests/cases/`` (the files say that they are generated), and
+``tb/tyne_mpa_tb.sv`` drives the pins from them and compares every output in
+every cycle. Where the specification allows two outcomes (a register write
+while running), the expected stream carries both and the bench accepts
+either inside the window and only the new one after it.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - every station valid in every cycle, every seed with at least three
+       pairings; prints ``lane_triplets_per_cycle`` and ``latency_cycles``
+   * - ``idle``
+     - ``run`` at 1 and no clusters; every output stays 0
+   * - ``quarter``
+     - each station valid in 25% of the cycles, records likewise
+   * - ``random`` (seeds 1, 2)
+     - random traffic with link-rule breaks, twin records, extreme charges
+       and offsets, sector 1 and sector 0
+   * - ``regs``
+     - every register and bit, unmapped addresses, all six SRAMs loaded and
+       read back, counters, refusals, writes inside the window while running,
+       ``CTRL.run`` under traffic, ``STATUS.idle`` during traffic
+   * - ``resets``
+     - each reset alone and both at minimum length, swept over every cycle of
+       a write and a read, random start state, reset during an SRAM write with
+       read-back of every word, resets in mid-traffic, a reset pin falling
+       between edges, a reset in capture mode
+   * - ``former``
+     - drops, evictions, free-slot choice for each slot, tag wrap-around, slot
+       age 12 and 13, points 3 and 4 cycles after the seed, first point 9, 10
+       and 13 cycles before it, road limit, equal-cost ranking
+   * - ``overlap``
+     - twin records 0 to 5 cycles early and late, twins with and without a
+       pairing, tolerance and ``min_lanes`` limits, both sector settings
+   * - ``arith``
+     - zero sum, the +256 clamp, -256, space-point and sagitta saturation both
+       ways, rounding at and around one half
+
+``model/test_model.py`` checks the model against the worked examples of the
+specification and joins two model instances at the overlap port. It was
+seen to fail once with the match window moved by one cycle
+(``runs/model_selftest.rst`` gives that and the other failure checks of the
+bench).
+
+Not tested: counter saturation at 0xFFFF (65,535 events per counter), a
+counter write and an increment in the same core cycle (the cycle cannot be
+placed through the port), and ``scan_out``, which the stitched netlist
+drives (the scan shift simulation covers the chains).
+
+Mutants
+-------
+
+The sign-off command's mutant check passed on three draws (seeds 1 to 3):
+30 of 30, 30 of 30 and 29 of 30 over all modules, and 20 of 20, 16 of 20 and
+18 of 20 in control logic. The survivors that remain cannot be seen at the
+pins, for the reasons below.
+
+Free-slot choice with slot 0 held live (``tyne_former``)
+   The free-slot search starts from slot 0 as a default and replaces it with
+   the lowest slot that is not live, while whether any slot is free (and so
+   whether an eviction is counted) comes from the true liveness. The fault
+   only renumbers free slots: when slot 0 and a higher slot are both free the
+   new crossing goes into the higher one. No reader depends on a slot's
+   number, since appends, seeds and the x write-back follow the slot of the
+   tag, eviction picks by opening age, and a free slot's contents are never
+   read.
+
+Lane SRAM enabled in every cycle (``tyne_lane``)
+   The macro is then read every cycle and the capture register takes a new
+   word every cycle. A candidate uses the captured word only in the cycle
+   that its own request was read for, and a register-port read copies the
+   captured word exactly three cycles after its own request, before the
+   extra read lands. Port writes are carried by their own request cycle, and
+   the extra accesses are reads only.
+
+Centroid and offset stage valids without reset (``tyne_station``)
+   These valids form a five-stage shift register fed by the reset input
+   valid. While the core reset is active a zero enters every cycle, so the
+   stages are empty after five edges from any start. The minimum reset is 32
+   cycles.
+
+Lane SRAM strobes without reset (``tyne_sram_lut``)
+   The strobes follow their request every cycle, and the request is 0 from
+   the first reset cycle. The only difference is a port write whose request
+   cycle is the first cycle of the reset: it is dropped with the reset and
+   performed whole one cycle later without it. The specification allows
+   both (a write takes effect wholly or not at all).
+
+Front end leaving its release state at once (``tyne_cfg_port``)
+   Without the release wait, the idle state's own condition (acknowledge
+   low) does the waiting, so no request is ever taken while the acknowledge
+   is high. A waiting request then starts one ``cfg_clk`` cycle sooner,
+   inside the range that the interface gives.
+
+Strip write enable of slot entries 1 to 3 held on (``tyne_former``)
+   The booking logic points at entry n only while the slot holds exactly n
+   points, and the booking that raises the count past n writes the same
+   strip at the same edge, so a stray value is always overwritten before a
+   seed can read it.
+
+Former busy without the lane operand valids (``tyne_former``)
+   Every cycle with an operand valid also has the overlap unit's record
+   valid, since lane 0 is always filled first, and that alone holds
+   ``STATUS.idle`` at 0.
+
+Coverage
+--------
+
+The command's coverage check passed on the first complete bench: every line
+and branch goal of 90% was met, with seven points in constant functions or
+parameter-disabled code not counted.
