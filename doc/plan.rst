@@ -385,10 +385,11 @@ synchronized to its clock on both edges by a two-flop ``tyne_reset_sync``,
 and every register of the domain is reset synchronously from its output.
 In the core, each unit takes the synchronized reset through a register of
 its own, so that no reset net spans the die within one cycle.
-A reset therefore asserts three to four clock edges after its pin falls and
-releases two to three edges after it rises, and no output or SRAM strobe
-ever changes between clock edges. This costs the clocks having to run
-during reset, which the integration notes require.
+A core reset therefore asserts three to four clock edges after its pin
+falls and releases three to four edges after it rises (the front end two to
+three), and no output or SRAM strobe ever changes between clock edges. The
+cost is that the clocks must run during reset, which the integration notes
+require.
 
 The only crossing is the register handshake. Four-phase request and
 acknowledge pass through ``tyne_sync``. The address, write data and
