@@ -3,9 +3,9 @@ include = "signoff/tyne_mpa.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/tyne_mpa/synth.v"
+odb = "build/orfs/results/ihp-sg13g2/tyne_mpa/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/tyne_mpa/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

@@ -1,0 +1,33 @@
+# Power grid of tyne_mpa
+# Metal1 rails, vertical TopMetal1 straps as the block's supply pins, and
+# horizontal Metal5 straps across the SRAMs. TopMetal2 stays free for the chip,
+# whose straps feed the block where they cross the TopMetal1 straps.
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The rails connect straight up to TopMetal1. Metal5 straps over the standard
+# cells between rails and TopMetal1 left rail channels that pdngen could not
+# repair (PDN-0179), so Metal5 is used over the SRAMs only.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 100.0 -spacing 45.0 -offset 25.0 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grid
+# The SRAM supply pins are upright Metal4 stripes, and VDD! covers only the lower
+# third of the macro, so Metal5 straps cross every SRAM at a 20 um pitch.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -spacing 8.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,62 @@
+# Floorplan plan of tyne_mpa, shared by the flow stages and scripts/check_floorplan.tcl
+
+# Core utilization, standard cells after scan and repair plus the SRAMs
+set plan(utilization) 0.52
+set plan(utilization_tolerance) 0.03
+set plan(repair_growth) 0.20
+set plan(aspect) 1.5
+set plan(margin_x) 20.16
+set plan(margin_y) 18.90
+
+# Keep-outs around the SRAMs
+# Signals cross an SRAM only on Metal5, so every edge without pins that faces the
+# core keeps a 40 um channel free of cells for the vertical layers.
+set plan(halo) 40.0
+set plan(pin_keepout) 3.78
+
+# Columns and units
+# Each column is, from the top: SRAM facing down, its band, the next band, SRAM
+# facing up, SRAM facing down (back to back with the one above), its band.
+set plan(columns) {
+  west {RM_IHPSG13_1P_256x16_c2_bm_bist {station1 station2 station3}}
+  east {RM_IHPSG13_1P_256x64_c2_bm_bist {lane0 lane1 lane2}}
+}
+set plan(orientation) {
+  station1 R0 station2 MX station3 R0
+  lane0 R0 lane1 MX lane2 R0
+}
+
+# Pins by side
+# West pins of each station lie along that station's band, east pins of each lane
+# along its band. Overlap pins sit on the north edge of the centre column, the
+# register port, clocks, resets and test ports on the south edge.
+set plan(pins) {
+  west  {st1_* st2_* st3_*}
+  east  {cand_*}
+  north {ovl_*}
+  south {cfg_* clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+
+# Scan chains
+# Chains 0 to 7 shift on clk and chain 8 on cfg_clk.
+set plan(chains) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 cfg_clk}
+
+# Layers
+set plan(max_routing_layer) Metal5
+set plan(supply_pin_layer) TopMetal1
+
+# Column geometry in um from the core's bottom and top edges
+# Returns the lower edge of each SRAM, on the row grid, and the span of each band.
+proc column_layout {core_lly core_ury macro_height} {
+  set row 3.78
+  set band [expr {($core_ury - $core_lly - 3.0 * $macro_height) / 3.0}]
+  set y_top [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly) / $row + 1e-6) * $row}]
+  set y_low [expr {$core_lly + floor($band / $row + 1e-6) * $row}]
+  set y_mid [expr {$y_low + $macro_height}]
+  set split [expr {($y_top + $y_mid + $macro_height) / 2.0}]
+  return [dict create \
+    sram_top $y_top sram_middle $y_mid sram_bottom $y_low \
+    band_top [list $split $y_top] \
+    band_middle [list [expr {$y_mid + $macro_height}] $split] \
+    band_bottom [list $core_lly $y_low]]
+}
