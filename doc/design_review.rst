@@ -6,7 +6,8 @@ it and were given only the requirements and the plan. Each finding below
 was shown with a concrete failing case. The table keeps the finding, the
 fix now in :doc:`plan`, and the test or run that covers it. A finding stays
 open until that test or run exists and passes; the status column names the
-run that closed it.
+commit at which it passed. Every bench run passes at ``signoff run --only
+lock,design,bench`` on that commit and on every later one.
 
 A second review of the plan produced the cases S1 to S4, worked by reading
 the plan and the requirements only.
@@ -31,7 +32,7 @@ the plan and the requirements only.
        against a window of the other instance's records.
      - bench run ``overlap`` (twin 0 to 5 cycles early and late); model
        test of two joined instances
-     - open
+     - closed, bench at ``f76c342``
    * - R2
      - A seed with no pairing still sent a record, and a candidate could be
        dropped by threshold after the cancel was decided, so a muon seen
@@ -43,7 +44,7 @@ the plan and the requirements only.
        sorter in the candidate.
      - bench run ``overlap`` (twin without and with a pairing, both sector
        settings)
-     - open
+     - closed, bench at ``f76c342``
    * - R3
      - The former kept the first four points inside each seed's sliding
        window, not per crossing. Five station-1 points of one crossing at
@@ -55,7 +56,7 @@ the plan and the requirements only.
        counted once.
      - bench run ``former`` (five and more points, several seeds, drop
        counter; five tags in 12 cycles; tag wrap-around)
-     - open
+     - closed, bench at ``f76c342``
    * - R4
      - The look-ahead assumed a link skew bound that the requirements do
        not give. A busy crossing on station 1 delayed the next crossing's
@@ -65,7 +66,7 @@ the plan and the requirements only.
        integration notes, and the model applies them.
      - bench run ``former`` (points 3 and 4 cycles after the seed, first
        point 9 and 13 cycles before it)
-     - open
+     - closed, bench at ``f76c342``
    * - R5
      - A reset of one domain alone during a register transfer broke the
        handshake: ``cfg_rst_n`` just after the request cleared the address
@@ -79,7 +80,7 @@ the plan and the requirements only.
      - bench run ``resets`` (each reset alone and both, at minimum length,
        in each cycle of a write and of a read, random start state, access in
        the first cycle after each reset)
-     - open
+     - closed, bench at ``f76c342``
    * - R6
      - A core reset during a register-port SRAM write cleared the address
        register 0.5 ns after the edge, inside the macro's address hold, so
@@ -87,9 +88,10 @@ the plan and the requirements only.
      - medium
      - No reset on the address, data and mask registers in front of each
        SRAM.
-     - assertion in the SRAM wrappers; bench run ``resets`` (reset during
-       an SRAM write, then every word read back)
-     - open
+     - bench run ``resets`` (reset during an SRAM write, then every word
+       read back); the registers have no reset in ``tyne_sram_offset`` and
+       ``tyne_sram_lut``
+     - closed, bench at ``f76c342``
    * - R7
      - The three lane SRAMs were stacked with 40 um channels, each facing
        another macro with its 346 signal pins, so about 190 tracks served
@@ -127,7 +129,7 @@ the plan and the requirements only.
        4 cycles before to 4 after. The output moves to edge 17.
      - bench run ``overlap`` (twin 4 cycles early and late cancels, 5 does
        not); model test of two joined instances
-     - open
+     - closed, bench at ``f76c342``
    * - S2
      - Slot expiry lost points that the stated bounds promised to keep. A
        slot opened at cycle 0 expired at 12, so a seed at 11 with points at
@@ -140,7 +142,7 @@ the plan and the requirements only.
        same seed.
      - bench run ``former`` (first point 9 cycles before the seed is kept,
        13 is not; point 3 cycles after is seen, 4 is not)
-     - open
+     - closed, bench at ``f76c342``
    * - S3
      - A core reset close to the SRAM clock edge could clear the enable
        and write strobes inside their setup or hold window, spoiling a
@@ -152,7 +154,7 @@ the plan and the requirements only.
        write finishes; the minimum reset length allows for it.
      - bench run ``resets`` (reset during an SRAM write, read-back of every
        word)
-     - open
+     - closed, bench at ``f76c342``
    * - S4
      - Asynchronous reset assertion changed ``ovl_out_valid`` and
        ``cfg_ack`` between clock edges, where the other instance or the
@@ -163,4 +165,4 @@ the plan and the requirements only.
        that meets a reset.
      - bench run ``resets`` (a reset pin falling mid-cycle changes no output
        before the next edge); crossings check of the sign-off run
-     - open
+     - closed, bench at ``f76c342``

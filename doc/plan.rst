@@ -487,14 +487,102 @@ quarter-load runs.
 Size
 ----
 
-The cell count of the first synthesis, and the choice of ``LANES`` that it
-supports, are recorded here once the first synthesis has run.
+``LANES`` is set from the first full synthesis and placement (ORFS, slow
+corner Liberty, area-oriented ABC script, commit ``f312119``). The mapped
+netlist held 39,347 cells, of which 8,546 were synthesis buffers that the
+floorplan removes, so 30,801 logic cells with 5,148 flops. After tie cells,
+buffering and detailed placement the placed design held 40,446 cells. 5,776
+of them are tie cells: every flop of the kit has a reset pin, so each flop
+without a reset gets a ``sg13g2_tiehi`` of its own, and each tied SRAM test
+pin a ``sg13g2_tielo``.
+
+One lane accounts for about 2,750 logic cells and 603 flops, so about 4,000
+placed cells with its ties. Two lanes would give about 36,400 placed cells
+and four about 44,500, against the plan's 32,000. Two lanes would come
+nearer by count, but they give five SRAMs, not the six that the requirements
+name, and the plan changes the lane count only for a miss of more than a
+third. Three lanes miss by 26% (8% without the tie cells), so ``LANES``
+stays at 3. The excess is registers (the Booth-digit product stage, the
+per-seed fields carried through the lane pipeline and the slot storage),
+not padding.
 
 Floorplan
 ---------
 
-Data flows west to east. The floorplan, its derivation and the power grid
-are described here once the first placement has run.
+Data flows west to east. The offset SRAMs stand at the west edge and the
+lane SRAMs at the east edge, with the triplet former in the centre column.
+The station pins are on the west edge, the candidates on the east edge, the
+overlap port on the north edge west of the lane SRAMs, and the register
+port, clocks, resets and test pins at the south centre.
+
+Outline
+~~~~~~~
+
+``flow/size.tcl`` derives the outline from the synthesized netlist and
+prints it in the size log. It takes the mapped standard cells without the
+synthesis buffers that the floorplan removes (487,538 um2), adds one tie
+cell for every tied pin (41,971 um2) and the growth of 5,148 flops into
+their scan twins (74,724 um2), and allows 20% on top for timing repair and
+the clock tree, which gives 725,080 um2 of placed cells. With the six SRAMs
+(3 x 236.8 x 118.78 plus 3 x 784.48 x 118.78 = 363,923 um2) these must fill
+52% of the core, so the core needs at least 2,094,236 um2. The die is 1.5
+times as wide as tall, with core margins of 20.16 um (42 sites) at the
+sides and 18.90 um (5 rows) at top and bottom. The core height is rounded
+up to whole rows and the width follows from the aspect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - 1785.60 x 1179.36 um (312 rows)
+   * - die
+     - 1825.92 x 1217.16 um
+   * - placed utilization with the repair allowance
+     - 51.9%
+
+The first estimate of the plan (about 1,600 x 1,070 um) assumed 520,000 um2
+of cells after scan and repair. The RTL has more registers than that
+estimate, and the tie cells were not in it.
+
+Macros and bands
+~~~~~~~~~~~~~~~~
+
+Each column holds three SRAMs. From the top: an SRAM facing down, its band,
+the next band, an SRAM facing up, and an SRAM facing down, back to back
+with it, above the last band. Each band is therefore
+(1179.36 - 3 x 118.78) / 3 = 274.34 um high, and the two upper bands form
+the 549 um channel between two pin edges. The centre column, for the
+former, is 1785.60 - 236.8 - 784.48 - 2 x 40 = 684.32 um wide.
+
+Signals cross an SRAM only on Metal5, so each SRAM edge that faces the
+centre column has a 40 um hard placement blockage. Back-to-back edges and
+edges on the core boundary have none. Each pin edge keeps one row
+(3.78 um) free for pin access, and the capture flops sit in the two rows
+after it, under the output pins that drive them. ``flow/macros.tcl``
+places the SRAMs by master and unit name, and ``flow/plan.tcl`` holds the
+orientations, halos and pin sides that both the flow and the floorplan
+check read.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails (0.44 um) are tied by via stacks to vertical TopMetal1 straps,
+5.0 um wide at a 100 um pitch per net with VDD and VSS 50 um apart. The
+straps run the full height of the die and are the block's supply pins.
+Metal5 straps, 2.0 um wide at a 20 um pitch per net, cross every SRAM and
+connect its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Metal5 straps
+over the standard cells left rail channels that the grid generator could
+not repair (``runs/pdn_metal5.rst``), so the rails go straight up to
+TopMetal1 there. Nothing is drawn on TopMetal2.
+
+The chip feeds the block where its TopMetal2 straps cross the block's
+TopMetal1 straps. We assume a 200 um pitch of such crossings on every
+TopMetal1 strap. A static estimate on an earlier outline (activity 0.2 on
+every net, slow corner, 117 mW) gave 1.35% drop on VDD and 0.45% on VSS
+against the 3% limit; the sign-off drop check on the routed block, with the
+bench's activity, replaces it.
 
 Verification
 ------------
