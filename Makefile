@@ -6,8 +6,9 @@ SIGNOFF_CORES ?= 6
 CONFIG := signoff/tyne_mpa.toml
 
 include flow/flow.mk
+include scripts/own_checks.mk
 
-.PHONY: model-test cases bench function early ci
+.PHONY: model-test cases bench function early ci signoff
 
 # Model and cases
 model-test:
@@ -30,3 +31,9 @@ early: $(STAGE_DIR)/placed.odb
 # Landing checks
 ci:
 	bash scripts/ci.sh
+
+# Whole sign-off on the GDS, then the project's own checks
+signoff: $(GDS)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

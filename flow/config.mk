@@ -29,6 +29,10 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 export CORNERS   = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Reports
+# The stage scripts write their own timing summaries, in place of the stock metrics.
+export SKIP_REPORT_METRICS = 1
+
 # Synthesis
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
@@ -41,7 +45,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 7270
 -include $(SIZE_FILE)
 export REMOVE_ABC_BUFFERS  = 1
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
+# The placer's congestion estimate reads the flat layer adjustment of FASTROUTE_TCL;
+# global routing sets its own by layer.
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.3
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
 # Pin regions by side are set in the floorplan and kept in the database; the pins
 # are placed within them once the cells have a first placement.
@@ -63,11 +70,6 @@ export GPL_TIMING_DRIVEN     = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
-# Clock tree
-# Liberty's fanout limit of 8 binds the clock tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.05
-
-# Global route
-export ROUTING_LAYER_ADJUSTMENT = 0.3
+# Clock tree, routing and the GDS, in a file of their own so that their changes
+# leave synthesis and placement standing
+include $(FLOW_DIR)/config_route.mk

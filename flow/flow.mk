@@ -1,9 +1,10 @@
-# Build targets of tyne_mpa, synthesis through global placement
+# Build targets of tyne_mpa, synthesis through the GDS
 
 FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT_DIR    := $(abspath $(FLOW_MK_DIR)/..)
 
-NUM_CORES ?= 8
+# Pinned, so that stage times compare from run to run
+NUM_CORES := 8
 BUILD     ?= $(ROOT_DIR)/build
 STAGE_DIR  = $(BUILD)/tyne_mpa
 WORK_HOME  = $(BUILD)/orfs
@@ -30,15 +31,29 @@ define run_script
 	@test -f $(2) || { echo "$(notdir $(1)) did not pass, see $(LOGS)/$(3).log"; exit 1; }
 endef
 
-FLOW_TCL = $(wildcard $(FLOW_MK_DIR)/*.tcl) $(FLOW_MK_DIR)/config.mk
+# Scripts by stage, so that a later stage's change leaves the earlier ones standing
+CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl)
+ROUTE_TCL = $(addprefix $(FLOW_MK_DIR)/,global_route_pre.tcl global_route_post.tcl)
+ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl extract.tcl)
+IMAGE_TCL = $(FLOW_MK_DIR)/image.tcl
+FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL),$(wildcard $(FLOW_MK_DIR)/*.tcl)) \
+  $(FLOW_MK_DIR)/config.mk
+LATE_MK   = $(FLOW_MK_DIR)/config_route.mk $(FLOW_MK_DIR)/slack.tcl
+GDS       = $(RESULTS)/6_final.gds
 SDC      = $(wildcard $(FLOW_MK_DIR)/sdc/*)
 STAMP    = date +%s >
 
-.PHONY: synth floorplan place check_place check_floorplan clean_flow
+.PHONY: synth floorplan place cts grt route eco gds images check_place check_floorplan clean_flow
 
 synth: $(STAGE_DIR)/synth.odb
 floorplan: $(STAGE_DIR)/floorplan.odb
 place: $(STAGE_DIR)/placed.odb
+cts: $(STAGE_DIR)/cts.odb
+grt: $(STAGE_DIR)/grt.odb
+route: $(STAGE_DIR)/routed.odb
+eco: $(STAGE_DIR)/eco.odb
+gds: $(GDS)
+images: $(ROOT_DIR)/runs/placed.png $(ROOT_DIR)/runs/routed.png
 
 # Synthesis
 # ORFS reads the RTL with slang and maps it; size.tcl then derives the outline
@@ -62,7 +77,8 @@ $(STAGE_DIR)/floorplan.odb: $(STAGE_DIR)/synth.odb $(FLOW_TCL) $(SDC)
 	cp $(RESULTS)/2_floorplan.odb $@
 	$(STAMP) $(STAGE_DIR)/floorplan.end
 
-# Global placement, scan stitching and the placed checks
+# Global placement, scan stitching, the placed checks, buffering, legal placement
+# and setup repair
 $(STAGE_DIR)/placed.odb: $(STAGE_DIR)/floorplan.odb $(FLOW_TCL) $(SDC) \
     $(ROOT_DIR)/scripts/check_floorplan.tcl
 	$(STAMP) $(STAGE_DIR)/place.start
@@ -73,9 +89,75 @@ $(STAGE_DIR)/placed.odb: $(STAGE_DIR)/floorplan.odb $(FLOW_TCL) $(SDC) \
 	$(call run_script,$(FLOW_MK_DIR)/check_place.tcl CHECK_MODE=capture,$(STAGE_DIR)/check_place_capture.ok,check_place_capture)
 	$(call run_script,$(FLOW_MK_DIR)/check_place.tcl CHECK_MODE=flow,$(STAGE_DIR)/check_place_flow.ok,check_place_flow)
 	$(call run_script,$(ROOT_DIR)/scripts/check_floorplan.tcl,$(STAGE_DIR)/check_floorplan.ok,check_floorplan)
-	cp $(RESULTS)/3_3_place_gp.odb $@
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	rm -f $(RESULTS)/3_place.odb
+	$(call run_script,$(FLOW_MK_DIR)/place_repair.tcl,$(RESULTS)/3_place.sdc,3_6_place_repair)
+	cp $(RESULTS)/3_place.sdc $(STAGE_DIR)/placed.sdc
+	cp $(RESULTS)/3_place.odb $@
 	$(STAMP) $(STAGE_DIR)/place.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
+
+# Clock tree, SRAM clocks, and setup and hold repair with the built tree
+$(STAGE_DIR)/cts.odb: $(STAGE_DIR)/placed.odb $(CTS_TCL) $(LATE_MK) $(SDC)
+	$(STAMP) $(STAGE_DIR)/cts.start
+	rm -f $(RESULTS)/4_*
+	cp $(STAGE_DIR)/placed.odb $(RESULTS)/3_place.odb
+	cp $(STAGE_DIR)/placed.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(RESULTS)/4_cts.sdc $(STAGE_DIR)/cts.sdc
+	cp $(RESULTS)/4_cts.odb $@
+	$(STAMP) $(STAGE_DIR)/cts.end
+	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
+
+# Global route, SRAM antenna diodes, repair at global route and antenna repair
+$(STAGE_DIR)/grt.odb: $(STAGE_DIR)/cts.odb $(ROUTE_TCL) $(LATE_MK)
+	$(STAMP) $(STAGE_DIR)/grt.start
+	rm -f $(RESULTS)/5_*
+	cp $(STAGE_DIR)/cts.odb $(RESULTS)/4_cts.odb
+	cp $(STAGE_DIR)/cts.sdc $(RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.sdc $(STAGE_DIR)/grt.sdc
+	cp $(RESULTS)/5_1_grt.odb $@
+	$(STAMP) $(STAGE_DIR)/grt.end
+	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
+
+# Detailed route on Metal2 to Metal5, antenna repair and fill cells
+$(STAGE_DIR)/routed.odb: $(STAGE_DIR)/grt.odb
+	$(STAMP) $(STAGE_DIR)/route.start
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	cp $(STAGE_DIR)/grt.odb $(RESULTS)/5_1_grt.odb
+	cp $(STAGE_DIR)/grt.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(STAGE_DIR)/routed.sdc
+	cp $(RESULTS)/5_route.odb $@
+	$(STAMP) $(STAGE_DIR)/route.end
+	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
+
+# Last setup, hold and slew misses on the routed database
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(LATE_MK)
+	$(STAMP) $(STAGE_DIR)/eco.start
+	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$< SPEF_FILE=$(STAGE_DIR)/routed.spef,$(STAGE_DIR)/routed.spef,extract_routed)
+	$(call run_script,$(FLOW_MK_DIR)/eco.tcl,$(STAGE_DIR)/eco.sdc,eco)
+	$(STAMP) $(STAGE_DIR)/eco.end
+	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
+
+# Final database, DEF, netlist, extraction and the GDS
+$(GDS): $(STAGE_DIR)/eco.odb
+	$(STAMP) $(STAGE_DIR)/gds.start
+	rm -f $(RESULTS)/6_*
+	cp $(STAGE_DIR)/eco.odb $(RESULTS)/5_route.odb
+	cp $(STAGE_DIR)/eco.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@test -f $@ || { echo "no GDS, see $(LOGS)/6_1_merge.log"; exit 1; }
+	$(STAMP) $(STAGE_DIR)/gds.end
+	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
+
+# Pictures of the placed and the routed layout
+$(ROOT_DIR)/runs/placed.png: $(STAGE_DIR)/placed.odb $(IMAGE_TCL)
+	$(call run_script,$(IMAGE_TCL) ODB_FILE=$< IMAGE_FILE=$@ HEAT_MAP=Placement HEAT_MAP_TITLE="Placement Density",$@,image_placed)
+
+$(ROOT_DIR)/runs/routed.png: $(STAGE_DIR)/routed.odb $(IMAGE_TCL)
+	$(call run_script,$(IMAGE_TCL) ODB_FILE=$< IMAGE_FILE=$@ HEAT_MAP=Routing HEAT_MAP_TITLE="Routing Congestion",$@,image_routed)
 
 # Checks of the placed database on their own, for example on a damaged copy
 check_place:

@@ -52,7 +52,11 @@ proc column_layout {core_lly core_ury macro_height} {
   set band [expr {($core_ury - $core_lly - 3.0 * $macro_height) / 3.0}]
   set y_top [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly) / $row + 1e-6) * $row}]
   set y_low [expr {$core_lly + floor($band / $row + 1e-6) * $row}]
-  set y_mid [expr {$y_low + $macro_height}]
+  # The flipped SRAM's pin edge lies on a row boundary, as the upright SRAMs' do.
+  # Back to back with the SRAM below, it ended 0.58 um short of one, and the
+  # rail's via stacks to the TopMetal1 straps there blocked the Metal2 pins
+  # beneath them.
+  set y_mid [expr {$core_lly + ceil(($y_low + 2.0 * $macro_height - $core_lly) / $row - 1e-6) * $row - $macro_height}]
   set split [expr {($y_top + $y_mid + $macro_height) / 2.0}]
   return [dict create \
     sram_top $y_top sram_middle $y_mid sram_bottom $y_low \

@@ -5,7 +5,7 @@ import sys
 
 folder = pathlib.Path(sys.argv[1])
 total = 0
-for stage in ("synth", "floorplan", "place"):
+for stage in ("synth", "floorplan", "place", "cts", "grt", "route", "eco", "gds"):
     start, end = folder / f"{stage}.start", folder / f"{stage}.end"
     if start.exists() and end.exists():
         seconds = int(end.read_text()) - int(start.read_text())

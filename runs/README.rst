@@ -1,13 +1,17 @@
 Flow runs
 =========
 
-Each row is one run of the flow on the full RTL with ``make place`` on 8 threads.
+Placement
+---------
+
+Each row is one run of the flow on the full RTL with ``make place`` on 8 threads,
+when the place stage still ended after global placement and scan stitching.
 Setup slack is at the slow corner in functional mode with 5% derates and ideal
 clocks, hold at the fast corner. Right after global placement nothing is
 buffered, so each run also gives the estimate after ``repair_design`` on a
 legalized copy (the second figure of a pair). Overflow is the share of tiles over capacity in
-the placer's congestion estimate. No run was routed, so there is no DRC count
-yet. Area is that of the standard cells and SRAMs in the core.
+the placer's congestion estimate. These runs were not routed, so there is no DRC
+count. Area is that of the standard cells and SRAMs in the core.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +85,81 @@ yet. Area is that of the standard cells and SRAMs in the core.
 placement with scan stitching and the placed checks 5 min 06 s (global placement
 itself 2 min 41 s over its two passes). Another flow run on 4 threads shared the
 machine during it. ``place-4`` took 6 min 52 s alone.
+
+Layout
+------
+
+Each row is one stage run on 8 threads (``make place``, ``make cts``, ``make grt``,
+``make route``, ``make eco``, ``make gds``), each from the database that the row
+above it saved. Slack is in the flow mode (``flow/sdc/flow.sdc``: functional
+periods, ``scan_en`` and ``test_mode`` free) with 5% derates; setup at the slow
+corner, hold as slow / fast. Clocks are ideal at placement and propagated from
+the tree on. Parasitics are the placement estimate up to the tree, the global
+route's at global route, and extracted after routing. Overflow is the global
+router's; DRC is the detailed router's count. Area is that of the cells and
+SRAMs in the core, from ``report_design_area``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2), core utilization
+     - note
+   * - place-7
+     - placement, repaired and legal
+     - -0.009
+     - -0.01
+     - -0.451 / -0.201
+     - 12.8% of tiles (placer)
+     - not routed
+     - 997,745, 47%
+     - :doc:`place_finish`
+   * - cts-1
+     - clock tree, repaired
+     - -0.109
+     - -0.11
+     - 0.092 / 0.039
+     - not routed
+     - not routed
+     - 1,088,070, 52%
+     - :doc:`cts_sram_clocks`
+   * - grt-1
+     - stopped in hold repair at global route
+     - -0.179
+     - -0.2
+     - -0.655 (before hold repair)
+     - 0
+     - not routed
+     - not measured
+     - :doc:`grt_repair`
+   * - cts-2
+     - clock tree, own SRAM clock buffers, repaired
+     - -0.123
+     - -0.12
+     - 0.092 / 0.038
+     - not routed
+     - not routed
+     - 1,086,350, 52%
+     - :doc:`cts_sram_clocks`
+   * - grt-2
+     - global route, repaired, antennas
+     - -0.762
+     - -2.55
+     - 0.186 / 0.047
+     - 0
+     - not routed
+     - 1,095,874, 52%
+     - :doc:`grt_repair`
+
+``place-7`` took 7 min 39 s from a clean build: synthesis 1 min 17 s, floorplan
+19 s and placement 6 min 03 s. ``cts-2`` took 1 min 40 s and ``grt-2`` 8 min 21 s,
+of which pin access 3 min 19 s and the repair hook 3 min 32 s.
 
 Other records:
 

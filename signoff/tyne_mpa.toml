@@ -79,3 +79,9 @@ reason = "held in the front end from the start of a transfer until the acknowled
 scheme = "qualified"
 from = ["u_regs.read_data_hold"]
 reason = "loaded before the acknowledge rises and held until the request falls; the front end copies it only after the synchronized acknowledge rises"
+
+# Power from the full-load run, over its steady window
+[power]
+workload = "test=workload,seed=1"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"

@@ -86,10 +86,19 @@ if {$tyne_mode eq "shift"} {
   # Test and scan ports, half of the period
   set half_clk [expr {0.5 * $clk_period}]
   set half_cfg_clk [expr {0.5 * $cfg_clk_period}]
-  set_input_delay {*}$outside -max $half_clk $mode_inputs
-  set_input_delay {*}$outside -min 0.0 $mode_inputs
-  set_input_delay {*}$outside_cfg -add_delay -max $half_cfg_clk $mode_inputs
-  set_input_delay {*}$outside_cfg -add_delay -min 0.0 $mode_inputs
+  if {$tyne_mode eq "flow"} {
+    # scan_en and test_mode are static in functional use, and in shift they have a
+    # quarter of the 40 ns cycle. Half of cfg_clk's period alone would exceed the
+    # 7.27 ns bound between the clocks and steer repair after the tree, so the flow
+    # times them from the clock edge.
+    set_input_delay {*}$outside 0.0 $mode_inputs
+    set_input_delay {*}$outside_cfg -add_delay 0.0 $mode_inputs
+  } else {
+    set_input_delay {*}$outside -max $half_clk $mode_inputs
+    set_input_delay {*}$outside -min 0.0 $mode_inputs
+    set_input_delay {*}$outside_cfg -add_delay -max $half_cfg_clk $mode_inputs
+    set_input_delay {*}$outside_cfg -add_delay -min 0.0 $mode_inputs
+  }
   set_input_delay {*}$outside -max $half_clk $scan_inputs
   set_input_delay {*}$outside -min 0.0 $scan_inputs
   set_output_delay {*}$outside -max $half_clk $scan_outputs

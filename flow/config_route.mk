@@ -1,0 +1,29 @@
+# ORFS settings of tyne_mpa from the clock tree to the GDS
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL      = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/cts_post.tcl
+# Port budgets count from the mean clock arrival once the tree exists, so timing
+# repair runs in POST_CTS_TCL after the SDC is read again. The tree step unsets
+# SDC_FILE, hence a name of our own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TYNE_SDC_FILE          = $(FLOW_DIR)/sdc/flow.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+
+# Global route
+# The layer capacities by layer are set in the hook before global routing, where
+# the placer doesn't read them. Antennas are repaired in the hook after it, with a
+# ratio margin, in place of the stock repair.
+# Timing repair runs in the hook after it as well, in place of the stock
+# incremental repair, whose hold repair reroutes each buffer as it goes.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route_post.tcl
+export SKIP_ANTENNA_REPAIR     = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Fill
+# Plain fill cells only: IHP's decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
