@@ -101,7 +101,8 @@ the plan and the requirements only.
        where their back edges meet.
      - floorplan check in CI (orientation and band of each SRAM); global
        route with no overflow
-     - open
+     - closed: floorplan check passes, global route ``grt-2`` has no
+       overflow
    * - R8
      - The overlap record carried each seed's best sagitta and left at edge
        12, which needs about 7.8 ns against 5.8 ns available.
@@ -109,7 +110,8 @@ the plan and the requirements only.
      - The record carries only the seed's crossing, ring, x2 and lane
        count, and leaves from the seed evaluation.
      - placed timing at the slow corner on every path to ``ovl_out_*``
-     - open
+     - closed at placement ``place-7``: +0.15 ns at the ``ovl_out``
+       ports, +3.6 ns into their flops; routed timing goes to sign-off
    * - R9
      - The centroid quotient at three bits a stage needed 5.1 to 5.4 ns of
        the 5.8 ns that a stage has.
@@ -117,7 +119,8 @@ the plan and the requirements only.
      - Four quotient stages (3, 2, 2 and 2 bits).
      - placed timing at the slow corner on the centroid paths; the bench's
        ``FIGURE latency_cycles`` at or below 18 in every run
-     - open
+     - closed at placement ``place-7``: +1.47 ns on the worst centroid
+       stage; latency 17 in every bench run
    * - S1
      - Copies of a muon more than 3 cycles apart in the two sectors were
        missed. Sector A gets five station-2 clusters of crossing 5 in
