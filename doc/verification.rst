@@ -66,8 +66,12 @@ Mutants
 
 The sign-off command's mutant check passed on three draws (seeds 1 to 3):
 30 of 30, 30 of 30 and 29 of 30 over all modules, and 20 of 20, 16 of 20 and
-18 of 20 in control logic. The survivors that remain cannot be seen at the
-pins, for the reasons below.
+18 of 20 in control logic. After the register and reset changes the seed-1
+draw moved, and passed with 28 of 30 and 19 of 20 once two new survivors
+(address bit 8 ignored by the register decode, and a lone slot that stops
+aging) had cases of their own in the regs and former runs. The survivors
+that remain cannot be seen at the pins, for the reasons below, except the
+one listed as a weakness.
 
 Free-slot choice with slot 0 held live (``tyne_former``)
    The free-slot search starts from slot 0 as a default and replaces it with
@@ -111,6 +115,25 @@ Strip write enable of slot entries 1 to 3 held on (``tyne_former``)
    points, and the booking that raises the count past n writes the same
    strip at the same edge, so a stray value is always overwritten before a
    seed can read it.
+
+Front end's view of the core reset held inactive (``tyne_mpa``)
+   With the first stage of the synchronizer that shows the core reset to
+   the front end stuck inactive, the front end is no longer held in reset
+   while the core is. A request in flight then waits through the core
+   reset, because the core's acknowledge is reset and the request is still
+   high, and the core performs it once the reset ends. Without the fault the
+   front end drops the request and takes the master's held request again
+   after the reset. Both end with the access performed after the reset and
+   one acknowledge, so only the number of cycles differs, which the
+   interface leaves open.
+
+Lanes left out of the idle signal (``tyne_mpa``)
+   ``STATUS.idle`` then reads 1 in the one cycle of a seed's passage in
+   which only a lane's output register holds its candidate. The regs run
+   reads ``STATUS`` at every phase of a traffic pattern with one seed every
+   17 cycles, but which core cycle a read samples depends on the two clocks'
+   phases, so the catch depends on the draw: it was caught in one draw and
+   survived in another. This is a weakness of the test, listed here.
 
 Former busy without the lane operand valids (``tyne_former``)
    Every cycle with an operand valid also has the overlap unit's record

@@ -100,6 +100,11 @@ def lut_address(lane, word, half):
     return model.LUT_BASE + 0x200 * lane + 2 * word + half
 
 
+def in_sram(address):
+    return (model.OFFSET_BASE <= address < offset_address(3, 0)
+            or model.LUT_BASE <= address < lut_address(model.LANES, 0, 0))
+
+
 class Case:
     def __init__(self, name, seed):
         self.name = name
@@ -572,7 +577,7 @@ def run_former():
     weights = weights_near_half(rng)
     road = 0x28282808
     case.configure(weights, road, 0)
-    pins = Pins(540)
+    pins = Pins(930)
     ring = 1
 
     def put(at, station, strip, tag, ring_bit=ring):
@@ -704,6 +709,23 @@ def run_former():
             taken.add(at)
             put(base + at, 1, strip, tag)
         base += 45
+
+    # A lone aging slot at each position: the earlier slots hold the lower
+    # positions and expire first, and no further point of that station
+    # arrives. The seed is evaluated 24 cycles after the slot opened, so it
+    # must not pair with the slot's point.
+    base = 540
+    for side, other in ((2, 0), (0, 2)):
+        for position in range(4):
+            lone_tag = 8 + position
+            for slot in range(position):
+                put(base + slot, side, 100 + slot, slot)
+            put(base + 12, side, 50, lone_tag)
+
+            # seed and its other point
+            put(base + 32, other, 50, lone_tag)
+            put(base + 33, 1, 50, lone_tag)
+            base += 48
 
     case.segment(pins.cycles)
     case.stop()
@@ -968,6 +990,35 @@ def run_regs():
     for address in unmapped:
         case.write(address, 0xFFFFFFFF)
         case.read(address)
+    for address in readable:
+        case.read(address)
+
+    # A decode that ignores one address bit makes these addresses aliases of
+    # a register, which shows only while that register is not 0. A refused
+    # access sets STATUS.refused and REFUSALS for that purpose.
+    case.note("unmapped addresses one bit away from a register")
+    patterns = random.Random(207)
+    for address in (*range(model.WEIGHT0, model.WEIGHT0 + 4), model.ROAD, model.OVERLAP):
+        case.write(address, patterns.getrandbits(32) | 0x10001)
+
+    # refused SRAM read
+    case.write(model.CTRL, 1)
+    case.read(offset_address(0, 0))
+    case.write(model.CTRL, 2)
+
+    # aliases of every register
+    aliases = []
+    for bit in (4, 5, 6, 7, 8, 9, 10, 11, 14, 15):
+        for address in readable:
+            alias = address ^ (1 << bit)
+            if alias not in readable and not in_sram(alias):
+                aliases.append((alias, address))
+    for alias, _ in aliases:
+        case.read(alias)
+
+    # inverted values, then the registers
+    for alias, address in aliases:
+        case.write(alias, (~case.core.access(False, address) | 1) & 0xFFFFFFFF)
     for address in readable:
         case.read(address)
 

@@ -30,3 +30,17 @@ Outputs held from a reset fall to the next edge (run ``resets``)
 
 This check is the bench's own, not the model's, so it was shown on a local copy of the RTL outside the repository in which ``cand_valid[0]`` is ANDed with the ``rst_n`` pin and ``cfg_rdata`` with the ``cfg_rst_n`` pin.
 The bench built on that copy failed the run with ``candidates and record changed from 7aaeb68... to 6aaeb68... after a reset fall, before the next clk edge`` and the matching ``cfg_ack and cfg_rdata`` message; on the repository's RTL it passes, with 6 falls judged with the clk outputs active and 11 with the cfg_clk outputs active.
+
+Register aliases one address bit away (run ``regs``)
+-----------------------------------------------------
+
+``Core.access`` in ``model/tyne_model.py`` was changed locally to clear address bit 8 before the register decode, the cases were regenerated and ``+test=regs +seed=1`` was run on the bench.
+Result: BENCH FAIL (6284 mismatches); among the first, the new reads of 0x0100, 0x0101, 0x0109 and 0x0110 to 0x0115 gave 0 where the broken model expected the register values (``read of 0110 gave 00000000, expected 8187afc1``), and the read-back of the real registers after the alias writes differed.
+The edit was reverted (the file compares equal to its saved copy), the cases were regenerated and the run passed.
+
+Lone aging slot at each position (run ``former``)
+-------------------------------------------------
+
+``_evaluate`` in ``model/tyne_model.py`` was changed locally to treat a slot as live while no other slot of its station is live, the cases were regenerated and ``+test=former +seed=1`` was run on the bench.
+Result: BENCH FAIL (20 mismatches), a record and a candidate at each of the eight new seeds (lines 584 to 926, station 3 then station 1, slots 0 to 3), where the bench gave none, and two seeds of the earlier case whose first points came 10 and 13 cycles before them.
+The edit was reverted (the file compares equal to its saved copy), the cases were regenerated and the run passed.

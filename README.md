@@ -14,25 +14,30 @@ flat in IHP SG13G2 at 137.5 MHz, with six SRAM macros.
 ## Status
 
 The RTL, model, bench, constraints and the flow through placement are
-complete at full size. The design has not been routed or signed off yet.
-RTL freeze has not been declared, so the outline below can still change.
-Figures come from commit `f312119` unless a row says otherwise.
+complete at full size, and the flow runs on through the clock tree, global
+and detailed routing to the GDS. The design has not been signed off: no
+whole `signoff run` has been made on a routed database yet, and RTL freeze
+has not been declared, so the outline below can still change. Figures come
+from commit `432ae0c` and the runs named in `runs/README.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one triplet per lane per cycle | 1.0 | bench `workload`, `signoff --only bench` |
-| latency at most 18 cycles | 17 cycles | bench, every run |
-| bit-exact against the model | 10 of 10 runs pass | `signoff --only bench` |
-| core clock 7.27 ns, slow corner with OCV | placed, ideal clocks: -0.86 ns after buffering, -0.03 ns after setup repair | lead placement trial, `runs/README.rst` |
-| utilization 52%, 1.5:1 | 51.9% estimated, die 1825.92 x 1217.16 um | `make place`, size log |
-| at least 90% of flops gated | 96% (Yosys count of the RTL) | first synthesis |
-| mutants, coverage | pass (3 mutant draws) | `signoff --only mutants,coverage` |
+| one triplet per lane per cycle | 1.0 | bench `workload` under `signoff --only bench` |
+| latency at most 18 cycles | 17 cycles | every bench run |
+| bit-exact against the model | 10 of 10 runs pass, also on the synthesized and placed netlists | `signoff --only bench,gatesim` |
+| core clock 7.27 ns, slow corner with OCV | -0.01 ns placed (ideal clocks); -0.11 ns after the tree; -0.76 ns at global route | `place-7`, `cts-2`, `grt-2` |
+| hold 50 ps, fast corner | met after the tree and at global route | `cts-2`, `grt-2` |
+| utilization 52% at 1.5:1 | 51.7% after the tree, die 1825.92 x 1217.16 um | own check `utilization` |
+| at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops` |
+| idle power at most 15% of full load | 11.1% (estimate, no extraction) | own check `power_ratios` on the tree database |
+| 25% load at most 40% of full load | 34.2% (estimate, no extraction) | own check `power_ratios` on the tree database |
 | static IR drop 3% per rail | 1.35% estimate on an earlier outline | `runs/pdn_metal5.rst` |
-| power at idle at most 15%, at 25% load at most 40% of full load | not measured | |
-| sign-off (DRC, LVS, timing with parasitics, power) | not run | |
+| scan: nine chains shift | 9 of 9 | own check `scan_shift` |
+| mutants, coverage | pass on three mutant draws | `signoff --only mutants,coverage` |
+| DRC, LVS, timing on extracted parasitics | not run yet | |
 
-Open items stand in `signoff/pending` and `tb/pending` where the sign-off
-command reports them.
+The power figures use placement estimates of the wires, not extracted
+parasitics, so they are estimates until the routed run.
 
 ## Documents
 
@@ -60,6 +65,9 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage from the previous saved database |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the rest of the flow |
+| `make own-checks` | the project's own checks on the final layout |
+| `make signoff` | the GDS from scratch, the whole sign-off run and the own checks |
 
 `build/` holds every generated file. Runs use 8 threads by default
 (`NUM_CORES`).
