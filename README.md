@@ -44,6 +44,7 @@ parasitics, so they are estimates until the routed run.
 - `doc/plan.rst`: the specification, with the pipeline, floorplan and
   clocking, and the derivation of the outline.
 - `doc/interface.rst`: ports, registers and ordering rules.
+- `doc/integration.rst`: what the chip must provide around the two instances.
 - `doc/design_review.rst`: the review findings and their tests.
 - `doc/verification.rst`: the bench runs and the mutant results.
 - `runs/README.rst`: the table of flow runs and their records.
