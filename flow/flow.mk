@@ -36,14 +36,15 @@ CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl)
 ROUTE_TCL = $(addprefix $(FLOW_MK_DIR)/,global_route_pre.tcl global_route_post.tcl)
 ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl extract.tcl)
 IMAGE_TCL = $(FLOW_MK_DIR)/image.tcl
-FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL),$(wildcard $(FLOW_MK_DIR)/*.tcl)) \
+VIEWS_TCL = $(FLOW_MK_DIR)/views.tcl
+FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL) $(VIEWS_TCL),$(wildcard $(FLOW_MK_DIR)/*.tcl)) \
   $(FLOW_MK_DIR)/config.mk
 LATE_MK   = $(FLOW_MK_DIR)/config_route.mk $(FLOW_MK_DIR)/slack.tcl
 GDS       = $(RESULTS)/6_final.gds
 SDC      = $(wildcard $(FLOW_MK_DIR)/sdc/*)
 STAMP    = date +%s >
 
-.PHONY: synth floorplan place cts grt route eco gds images check_place check_floorplan clean_flow
+.PHONY: synth floorplan place cts grt route eco gds views images check_place check_floorplan clean_flow
 
 synth: $(STAGE_DIR)/synth.odb
 floorplan: $(STAGE_DIR)/floorplan.odb
@@ -53,6 +54,7 @@ grt: $(STAGE_DIR)/grt.odb
 route: $(STAGE_DIR)/routed.odb
 eco: $(STAGE_DIR)/eco.odb
 gds: $(GDS)
+views: $(BUILD)/views/tyne_mpa_slow.lib $(BUILD)/views/tyne_mpa_fast.lib
 images: $(ROOT_DIR)/runs/placed.png $(ROOT_DIR)/runs/routed.png
 
 # Synthesis
@@ -152,12 +154,19 @@ $(GDS): $(STAGE_DIR)/eco.odb
 	$(STAMP) $(STAGE_DIR)/gds.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
 
+# Hand-off views: LEF, netlist, SPEF, GDS, SDC, and Liberty at both corners
+$(STAGE_DIR)/final.spef: $(GDS) $(FLOW_MK_DIR)/extract.tcl
+	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$@,$@,extract_final)
+
+$(BUILD)/views/tyne_mpa_%.lib: $(STAGE_DIR)/final.spef $(FLOW_MK_DIR)/views.tcl $(SDC)
+	$(call run_script,$(FLOW_MK_DIR)/views.tcl CORNERS=$* VIEW_CORNER=$* VIEWS_DIR=$(BUILD)/views,$@,views_$*)
+
 # Pictures of the placed and the routed layout
 $(ROOT_DIR)/runs/placed.png: $(STAGE_DIR)/placed.odb $(IMAGE_TCL)
-	$(call run_script,$(IMAGE_TCL) ODB_FILE=$< IMAGE_FILE=$@ HEAT_MAP=Placement HEAT_MAP_TITLE="Placement Density",$@,image_placed)
+	$(call run_script,$(IMAGE_TCL) ODB_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=640 HEAT_MAP=Placement HEAT_MAP_TITLE="Placement Density",$@,image_placed)
 
 $(ROOT_DIR)/runs/routed.png: $(STAGE_DIR)/routed.odb $(IMAGE_TCL)
-	$(call run_script,$(IMAGE_TCL) ODB_FILE=$< IMAGE_FILE=$@ HEAT_MAP=Routing HEAT_MAP_TITLE="Routing Congestion",$@,image_routed)
+	$(call run_script,$(IMAGE_TCL) ODB_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=640,$@,image_routed)
 
 # Checks of the placed database on their own, for example on a damaged copy
 check_place:

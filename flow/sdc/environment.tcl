@@ -1,5 +1,9 @@
 # Port drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views are written without drivers, since write_timing_model would
+# count the driving cell into every arc and the chip brings its own.
+if {![info exists tyne_port_drivers] || $tyne_port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # On-chip variation
