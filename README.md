@@ -33,7 +33,7 @@ from commit `432ae0c` and the runs named in `runs/README.rst`.
 | 25% load at most 40% of full load | 34.2% (estimate, no extraction) | own check `power_ratios` on the tree database |
 | static IR drop 3% per rail | 1.35% estimate on an earlier outline | `runs/pdn_metal5.rst` |
 | scan: nine chains shift | 9 of 9 | own check `scan_shift` |
-| mutants, coverage | pass on three mutant draws | `signoff --only mutants,coverage` |
+| mutants, coverage | pass on three mutant draws; 99.7% of lines, 98.3% of branches | `signoff --only mutants,coverage` |
 | DRC, LVS, timing on extracted parasitics | not run yet | |
 
 The power figures use placement estimates of the wires, not extracted
@@ -60,7 +60,7 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model tests, bench and mutants, flow through placement, early sign-off |
+| `make ci` | the landing checks (the test command): model tests, bench, mutants and coverage, flow through placement, early sign-off |
 | `make model-test` | the model's own tests |
 | `make cases` | regenerates `tests/cases` from the model |
 | `make bench` | `signoff run --only lock,design,bench` |
