@@ -115,13 +115,12 @@ if {!$fix} {
   puts $summary "eco cells [llength $changed] nets [dict size $touched]"
 
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-    -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  set_routing_layers -signal Metal2-Metal5
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 
   # Antennas on the rerouted nets, one more round if any
   if {[repair_antennas -ratio_margin 30]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-      -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

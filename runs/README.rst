@@ -156,10 +156,67 @@ SRAMs in the core, from ``report_design_area``.
      - not routed
      - 1,095,874, 52%
      - :doc:`grt_repair`
+   * - route-1
+     - stopped in detailed routing, pass 9
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 25, stuck from pass 7
+     - 1,095,874, 52%
+     - :doc:`route_pin_edge`
+   * - place-8
+     - placement, repaired and legal
+     - 0.000
+     - 0.00
+     - -0.461 / -0.201
+     - 12.4% of tiles (placer)
+     - not routed
+     - 1,004,127, 48%
+     - :doc:`place_finish`
+   * - cts-3
+     - clock tree, repaired
+     - 0.012
+     - 0.00
+     - 0.066 / 0.037
+     - not routed
+     - not routed
+     - 1,094,208, 52%
+     - :doc:`cts_sram_clocks`
+   * - grt-3
+     - global route, repaired, antennas
+     - -0.596
+     - -0.72
+     - 0.092 / 0.029
+     - 0
+     - not routed
+     - 1,104,323, 52%
+     - :doc:`grt_repair`
+   * - route-2
+     - detailed route, antennas, fill
+     - -1.377
+     - -2.23
+     - 0.089 / -0.010
+     - 0
+     - 0
+     - 1,104,323, 52% before fill
+     - :doc:`route_pin_edge`
+   * - eco-1
+     - repairs done, rerouting 287 nets (not finished when written)
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not measured
+     - :doc:`eco_first`
 
 ``place-7`` took 7 min 39 s from a clean build: synthesis 1 min 17 s, floorplan
 19 s and placement 6 min 03 s. ``cts-2`` took 1 min 40 s and ``grt-2`` 8 min 21 s,
-of which pin access 3 min 19 s and the repair hook 3 min 32 s.
+of which pin access 3 min 19 s and the repair hook 3 min 32 s. The rerun from
+synthesis to the routed database (``place-8`` to ``route-2``) took 72 min 49 s:
+synthesis 1 min 16 s, floorplan 18 s, placement 10 min 05 s, clock tree
+1 min 49 s, global route 7 min 48 s and detailed route with fill 51 min 33 s.
 
 Other records:
 

@@ -156,3 +156,65 @@ The reset port's budget of half a period counts from the mean clock arrival,
 2.8 ns, and the 7.27 ns bound between the clocks ignores clock latency, so the
 path keeps only 0.5 ns of its own. The capture mode of sign-off has the same
 budget and bound.
+
+Rerun on the new placement
+--------------------------
+
+``cts-3`` ran the same stage on ``place-8`` (SRAM pin edges on the row grid, slew
+limit of 1.0 ns) in 1 min 47 s. The tree has 1,648 buffers and again no leaf
+over 8 sinks.
+
+.. list-table:: ``cts-3``, flow mode, propagated clocks, placement parasitics
+   :header-rows: 1
+
+   * - step
+     - setup WNS slow (ns)
+     - setup TNS slow (ns)
+     - setup WNS fast (ns)
+     - hold WNS slow / fast (ns)
+     - hold buffers
+   * - tree built
+     - -0.976
+     - -25.38
+     - 1.227
+     - -0.204 / -0.189
+     -
+   * - repaired
+     - 0.012
+     - 0.00
+     - 1.346
+     - 0.066 / 0.037
+     - 435
+
+.. list-table:: ``cts-3``, clock arrival at the registers (ns)
+   :header-rows: 1
+
+   * - clock, corner
+     - mean insertion delay
+     - earliest to latest
+     - spread
+     - SRAMs ahead of the mean
+   * - ``clk``, slow
+     - 2.739
+     - 2.344 to 3.126
+     - 0.782
+     - 0.601 to 1.146
+   * - ``clk``, fast
+     - 1.314
+     - 1.158 to 1.512
+     - 0.354
+     - 0.291 to 0.504
+   * - ``cfg_clk``, slow
+     - 0.818
+     - 0.781 to 0.836
+     - 0.055
+     -
+   * - ``cfg_clk``, fast
+     - 0.358
+     - 0.344 to 0.367
+     - 0.023
+     -
+
+The reset path into ``u_core_reset_seen`` now meets with 0.02 ns. The spread of
+``clk`` at the slow corner grew from 0.49 to 0.78 ns; the repairs absorbed it,
+but it was not looked into.

@@ -112,3 +112,46 @@ repairs, where it costs no rerouting.
 Eight SRAM mask pins of lane 0 see 0.61 to 0.67 ns of slew against their 0.60 ns
 limit, behind hold delay cells, and two ``u_regs.lut_write_data`` flops drive
 0.31 and 0.33 pF against 0.30; both are left to the ECO stage.
+
+Rerun on the new placement
+--------------------------
+
+``grt-3`` ran the stage on ``cts-3`` in 7 min 47 s (pin access 2 min 53 s, global
+routing 66 s, the repair hook 3 min 29 s). Global routing again ended without
+overflow (Metal2 41.7%, Metal3 39.9%, Metal4 16.8%, Metal5 14.6% of the derated
+capacity), and antenna repair reached no violation with 279 diodes and 23 jumpers.
+
+.. list-table:: ``grt-3``, flow mode, propagated clocks, global-route parasitics
+   :header-rows: 1
+
+   * - step
+     - setup WNS slow (ns)
+     - setup TNS slow (ns)
+     - setup WNS fast (ns)
+     - hold WNS slow / fast (ns)
+   * - after global routing
+     - -0.902
+     - -20.86
+     - 1.240
+     - -0.086 / -0.235
+   * - ``repair_design``, setup repair
+     - -0.557
+     - -0.61
+     - 1.287
+     - -0.086 / -0.235
+   * - hold repair, antennas
+     - -0.596
+     - -0.72
+     - 1.252
+     - 0.092 / 0.029
+
+With the slew limit, the register-port read-back paths that missed by 0.76 ns in
+``grt-2`` now meet. One path misses by 0.60 ns, through a gate whose output slew
+of 1.75 ns breaks the new limit; three more miss by 0.05 ns or less::
+
+   u_former.g_lane_operand[2].x3_q[3]$_DFF_P_/D    9.05    9.65   -0.60 (VIOLATED)
+   _41922_/Y                               1.00    1.75   -0.75 (VIOLATED)
+
+Ten pins break the 1.0 ns slew limit after the hold and antenna repairs. Both are
+left to the ECO stage on the extracted wires. Cells and SRAMs cover
+1,104,323 um2, 52% of the core.

@@ -65,3 +65,36 @@ use and have a quarter of the 40 ns tester cycle in shift. The sign-off modes ar
 unchanged. After ``repair_design`` the enable paths now meet with 0.79 ns to spare::
 
    u_former.g_outer[0].g_slot[2].g_point[3].strip_q[5]$_DFF_P_/SCE    6.85    6.05    0.79 (MET)
+
+Rerun with the slew limit and the moved SRAMs
+---------------------------------------------
+
+Run ``place-8`` placed the floorplan in which the flipped SRAMs' pin edges lie on
+a row boundary (:doc:`route_pin_edge`), with the flow SDC's slew limit of 1.0 ns
+(:doc:`grt_repair`). The floorplan check passed all 69 checks, and the placer's
+estimate was 12.4% of tiles over capacity. ``repair_design`` now found 622 slew
+violations instead of 189, and buffered more nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - buffers inserted, nets
+     - setup WNS slow before / after repair (ns)
+     - setup TNS slow before / after (ns)
+     - area (um2), core utilization
+     - stage time
+   * - ``place-7``
+     - 3,507 in 932
+     - -0.981 / -0.009
+     - -25.88 / -0.01
+     - 997,745, 47%
+     - 6 min 03 s
+   * - ``place-8``
+     - 3,848 in 1,108
+     - -1.086 / 0.000
+     - -45.54 / 0.00
+     - 1,004,127, 48%
+     - 9 min 34 s
+
+``repair_design`` took 2 min 45 s instead of 49 s.
