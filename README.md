@@ -9,35 +9,39 @@ SRAM. The two instances on the chip exchange one record a cycle so that a
 muon seen by both sectors reaches the sorter once. The block is hardened
 flat in IHP SG13G2 at 137.5 MHz, with six SRAM macros.
 
-![placed tyne_mpa](runs/placed.png)
+![routed tyne_mpa](runs/routed.png)
 
 ## Status
 
-The RTL, model, bench, constraints and the flow through placement are
-complete at full size, and the flow runs on through the clock tree, global
-and detailed routing to the GDS. The design has not been signed off: no
-whole `signoff run` has been made on a routed database yet, and RTL freeze
-has not been declared, so the outline below can still change. Figures come
-from commit `432ae0c` and the runs named in `runs/README.rst`.
+Not signed off. The RTL, model, bench, constraints and the whole flow are in
+place at full size, and the design is routed with no router or antenna
+violations. The ECO on the routed database, the GDS and a whole `signoff
+run` have not completed yet, and RTL freeze has not been declared, so the
+outline can still change. Figures come from commit `8cadca1` and the runs
+named in `runs/README.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
 | one triplet per lane per cycle | 1.0 | bench `workload` under `signoff --only bench` |
 | latency at most 18 cycles | 17 cycles | every bench run |
 | bit-exact against the model | 10 of 10 runs pass, also on the synthesized and placed netlists | `signoff --only bench,gatesim` |
-| core clock 7.27 ns, slow corner with OCV | -0.01 ns placed (ideal clocks); -0.11 ns after the tree; -0.76 ns at global route | `place-7`, `cts-2`, `grt-2` |
-| hold 50 ps, fast corner | met after the tree and at global route | `cts-2`, `grt-2` |
-| utilization 52% at 1.5:1 | 51.7% after the tree, die 1825.92 x 1217.16 um | own check `utilization` |
+| core clock 7.27 ns, slow corner with OCV | 0.000 ns placed (ideal clocks), +0.012 ns after the tree, -0.596 ns at global route, -1.377 ns routed and extracted (6 endpoints), before the ECO | `place-8`, `cts-3`, `grt-3`, `route-2` |
+| hold 50 ps uncertainty, fast corner | met after the tree; -0.010 ns routed (2 endpoints), before the ECO | `cts-3`, `route-2` |
+| utilization 52% at 1.5:1 | 52% after the tree, die 1825.92 x 1217.16 um | `cts-3`, own check `utilization` |
 | at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops` |
-| idle power at most 15% of full load | 11.1% (estimate, no extraction) | own check `power_ratios` on the tree database |
-| 25% load at most 40% of full load | 34.2% (estimate, no extraction) | own check `power_ratios` on the tree database |
+| idle power at most 15% of full load | 11.1% (estimate, placement wires) | own check `power_ratios`, tree database |
+| 25% load at most 40% of full load | 34.2% (estimate, placement wires) | own check `power_ratios`, tree database |
 | static IR drop 3% per rail | 1.35% estimate on an earlier outline | `runs/pdn_metal5.rst` |
 | scan: nine chains shift | 9 of 9 | own check `scan_shift` |
-| mutants, coverage | pass on three mutant draws; 99.7% of lines, 98.3% of branches | `signoff --only mutants,coverage` |
-| DRC, LVS, timing on extracted parasitics | not run yet | |
+| mutants, coverage | pass on four mutant draws; 99.7% of lines, 98.3% of branches | `signoff --only mutants,coverage` |
+| routing | 0 overflow, 0 router violations, 0 antenna violations | `grt-3`, `route-2` |
+| DRC, LVS, sign-off timing, power and drop | not run yet | |
 
-The power figures use placement estimates of the wires, not extracted
-parasitics, so they are estimates until the routed run.
+The power figures use placement estimates of the wires, so they are
+estimates until the routed run. The sign-off checks that have run
+(`lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`,
+`size`, `structure`, `crossings`, and the early `sdc`, `constrained` and
+`exceptions`) pass.
 
 ## Documents
 
