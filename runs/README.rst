@@ -224,3 +224,16 @@ Other records:
 - :doc:`check_floorplan_flipped` shows the floorplan check failing on a flipped SRAM.
 - :doc:`check_place_faults` shows the placed checks failing on a bad constraint, a
   missing output delay and a displaced SRAM.
+
+``eco-2`` (``make gds`` after ``route-2``, 31 min 18 s on 8 threads) repaired
+125 cells and routed 287 nets again to 0 router violations, then wrote the GDS.
+From ``build/tyne_mpa/timing_routed.txt``, written by ``flow/eco.tcl``::
+
+   routed misses setup 1 hold 1 slew 105 capacitance 0
+   eco slow setup_wns_ns -0.000 setup_tns_ns -0.00 hold_wns_ns 0.082 hold_tns_ns 0.00
+   eco fast setup_wns_ns 1.340 setup_tns_ns 0.00 hold_wns_ns 0.045 hold_tns_ns 0.00
+   eco misses setup 1 hold 0 slew 11 capacitance 0
+
+The figures after the ECO time the re-routed nets from placement estimates, not
+from a new extraction, and 11 nets remain over the flow's 1.0 ns slew limit.
+Neither DRC, LVS nor the sign-off command's timing has been run on this GDS.

@@ -15,9 +15,10 @@ flat in IHP SG13G2 at 137.5 MHz, with six SRAM macros.
 
 Not signed off. The RTL, model, bench, constraints and the whole flow are in
 place at full size, and the design is routed with no router or antenna
-violations. The ECO on the routed database, the GDS and a whole `signoff
-run` have not completed yet, and RTL freeze has not been declared, so the
-outline can still change. Figures come from commit `8cadca1` and the runs
+violations. The ECO on the routed database and the GDS have run once
+(`eco-2`, 11 nets still over the flow's 1.0 ns slew limit), but a whole
+`signoff run` has not been made, and RTL freeze has not been declared, so
+the outline can still change. Figures come from commit `8cadca1` and the runs
 named in `runs/README.rst`.
 
 | target (specification) | measured | run |
@@ -25,8 +26,8 @@ named in `runs/README.rst`.
 | one triplet per lane per cycle | 1.0 | bench `workload` under `signoff --only bench` |
 | latency at most 18 cycles | 17 cycles | every bench run |
 | bit-exact against the model | 10 of 10 runs pass, also on the synthesized and placed netlists | `signoff --only bench,gatesim` |
-| core clock 7.27 ns, slow corner with OCV | 0.000 ns placed (ideal clocks), +0.012 ns after the tree, -0.596 ns at global route, -1.377 ns routed and extracted (6 endpoints), before the ECO | `place-8`, `cts-3`, `grt-3`, `route-2` |
-| hold 50 ps uncertainty, fast corner | met after the tree; -0.010 ns routed (2 endpoints), before the ECO | `cts-3`, `route-2` |
+| core clock 7.27 ns, slow corner with OCV | 0.000 ns placed (ideal clocks), +0.012 ns after the tree, -0.596 ns at global route, -1.377 ns routed and extracted (6 endpoints), -0.000 ns after the ECO (re-routed nets estimated) | `place-8`, `cts-3`, `grt-3`, `route-2`, `eco-2` |
+| hold 50 ps uncertainty, fast corner | met after the tree; -0.010 ns routed (2 endpoints); +0.045 ns after the ECO | `cts-3`, `route-2`, `eco-2` |
 | utilization 52% at 1.5:1 | 52% after the tree, die 1825.92 x 1217.16 um | `cts-3`, own check `utilization` |
 | at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops` |
 | idle power at most 15% of full load | 11.1% (estimate, placement wires) | own check `power_ratios`, tree database |
