@@ -70,8 +70,11 @@ The sign-off command's mutant check passed on three draws (seeds 1 to 3):
 draw moved, and passed with 28 of 30 and 19 of 20 once two new survivors
 (address bit 8 ignored by the register decode, and a lone slot that stops
 aging) had cases of their own in the regs and former runs. The survivors
-that remain cannot be seen at the pins, for the reasons below, except the
-one listed as a weakness.
+that remain cannot be seen at the pins, for the reasons below. With the
+regs run changed as described under "Lanes left out of the idle signal",
+the seed-1 draw passed with 29 of 30 and 20 of 20. The lanes mutant is not
+in that draw, and its one survivor (``test_mode`` stuck at 0 at the bypass
+of the core reset synchronizer) has no entry below yet.
 
 Free-slot choice with slot 0 held live (``tyne_former``)
    The free-slot search starts from slot 0 as a default and replaces it with
@@ -130,10 +133,27 @@ Front end's view of the core reset held inactive (``tyne_mpa``)
 Lanes left out of the idle signal (``tyne_mpa``)
    ``STATUS.idle`` then reads 1 in the one cycle of a seed's passage in
    which only a lane's output register holds its candidate. The regs run
-   reads ``STATUS`` at every phase of a traffic pattern with one seed every
-   17 cycles, but which core cycle a read samples depends on the two clocks'
-   phases, so the catch depends on the draw: it was caught in one draw and
-   survived in another. This is a weakness of the test, listed here.
+   sends one seed every 17 cycles, so that cycle comes once a period, and
+   which core cycle a read samples depends on the phase between ``clk`` and
+   ``cfg_clk``. Reads 52 cycles apart skipped some cycles of the period at
+   every phase, and the mutant survived 6 of 16 bench seeds, the sign-off
+   bench's ``+seed=1`` among them.
+
+   The run now reads ``STATUS`` 36 times, 86 cycles apart (``read_sweep`` in
+   ``model/gen_cases.py``). Each read lands one cycle further through the
+   period, 0.22 ns closer to the ``cfg_clk`` edge, so any 18 reads in a row
+   sample all 17 cycles, and the 36 reads hold such a run at any phase of
+   the nominal clocks. ``model/test_cases.py`` checks this at 2,500 start
+   phases and four register-port delays. The generator also stops if the
+   model's ``STATUS.idle`` changes within 37 cycles of a read under
+   traffic, the longest the core may take to perform it. The read at cycle
+   60 of the random traffic compares every bit of ``STATUS``.
+
+   With ``(|lane_busy)`` removed in a local copy of the RTL,
+   ``signoff run --only lock,design,bench`` failed at ``--seed`` 1, 2 and 3
+   (``read of 0001 gave 00000002, expected 00000000``), and the regs run
+   alone failed at bench seeds 1 to 40; all passed on the repository's RTL.
+   The bench takes 23 to 27 s, as before.
 
 Former busy without the lane operand valids (``tyne_former``)
    Every cycle with an operand valid also has the overlap unit's record

@@ -8,6 +8,7 @@ from tyne_model; all randomness is seeded, so the files are reproducible.
 """
 
 import copy
+import math
 import pathlib
 import random
 from dataclasses import dataclass, field
@@ -36,6 +37,18 @@ PORT_RESET_CYCLES = 35
 
 HALF = 16384
 SWEEP_DELAYS = range(13)
+
+# Nominal clock periods (plan, Clocks, resets and modes). They only place
+# register reads in time; no expected value depends on them.
+CLK_NS = 7.27
+CFG_CLK_NS = 25.0
+
+# A transfer of an A line starts at the first falling cfg_clk edge after the
+# segment reaches the line's cycle, and cfg_ack rises at most 9 cfg_clk cycles
+# after cfg_req (interface, Register port protocol). The core performs it
+# within this many cycles of the A line's cycle, 2 more allowing for the
+# registers between the pipeline and STATUS.
+READ_SPAN = math.ceil(10 * CFG_CLK_NS / CLK_NS) + 2
 
 
 @dataclass
@@ -103,6 +116,35 @@ def lut_address(lane, word, half):
 def in_sram(address):
     return (model.OFFSET_BASE <= address < offset_address(3, 0)
             or model.LUT_BASE <= address < lut_address(model.LANES, 0, 0))
+
+
+def read_sweep(period):
+    """Spacing and count of register reads under traffic that repeats every
+    period cycles, such that the reads sample every phase of the pattern,
+    whatever the phase between clk and cfg_clk.
+
+    A read samples the core one fixed number of cfg_clk edges and then a
+    fixed number of clk edges after the falling cfg_clk edge that starts it.
+    Its cycle in the pattern is therefore its A line's cycle plus a delay
+    that depends only on tau, the time from the clk edge that begins that
+    cycle to the starting cfg_clk edge, never falls as tau grows, and grows by
+    at most one cycle while tau grows by less than a clk period. Reads
+    spacing cycles apart, with spacing one more than a multiple of period,
+    step one cycle through the pattern each, while tau falls by drift.
+    period + 1 reads without a wrap of tau (from near 0 to near one cfg_clk
+    period) see tau fall by drift * period, less than a clk period, so the
+    delay drops by one at most once among them, and they sample all period
+    phases. tau wraps at most once in 2 (period + 1) reads, so one half of
+    them has no wrap. Twice READ_SPAN lets each read, and the front end's
+    return to its idle state, end before the next read is due.
+    """
+    count = 2 * (period + 1)
+    for spacing in range(period + 1, 20 * period, period):
+        drift = (spacing * CLK_NS) % CFG_CLK_NS
+        if (spacing > 2 * READ_SPAN and 0 < drift and drift * period < CLK_NS
+                and drift * (count - 1) < CFG_CLK_NS):
+            return spacing, count
+    raise ValueError(f"no read spacing for a period of {period} cycles")
 
 
 class Case:
@@ -185,6 +227,13 @@ class Case:
         else:
             models = [self.core]
 
+        # STATUS.idle of each model before each cycle, to check that a STATUS
+        # read under traffic has one answer over every cycle that the core
+        # may perform it in
+        idle = []
+        status_reads = [at for at, transfers in actions.items()
+                        if any(transfer[:2] == ("R", model.STATUS) for transfer in transfers)]
+
         index = 0
         quiet = 0
         previous_rst = 1
@@ -223,6 +272,7 @@ class Case:
 
             clusters = (None, None, None) if in_reset else tuple(cycle.clusters)
             ovl = None if in_reset else cycle.ovl
+            idle.append({core.idle for core in models})
             outputs = [core.step(clusters, ovl) for core in models]
             expected = outputs[0]
             alternative = outputs[1] if window else Outputs()
@@ -247,6 +297,11 @@ class Case:
             pending = any(core.seeds for core in models)
             if index >= len(cycles) and quiet >= model.CANDIDATE_DELAY + 4 and not pending:
                 break
+
+        for at in status_reads:
+            span = set().union(*idle[at:at + READ_SPAN + 1])
+            assert at + READ_SPAN < index and len(span) == 1, \
+                f"{self.name}: STATUS.idle changes within {READ_SPAN} cycles of the read at cycle {at}"
 
         for core in models[1:]:
             for mine, other in zip(models[0].offset_reads + models[0].lut_reads, core.offset_reads + core.lut_reads):
@@ -1057,7 +1112,7 @@ def run_regs():
     twin_pins = twin_of(rng, crossings, len(pins.cycles), shift=4, share=0.7)
     with_records(case, pins, twin_pins, weights, road, overlap, nudged(rng, offsets, 12))
     case.segment(pins.cycles, actions={
-        60: [("R", model.STATUS, 0x2), ("W", offset_address(0, 5), 0x1234), ("R", lut_address(2, 9, 1))],
+        60: [("R", model.STATUS), ("W", offset_address(0, 5), 0x1234), ("R", lut_address(2, 9, 1))],
         200: [("W", lut_address(1, 77, 0), 0xDEADBEEF), ("R", offset_address(2, 200))],
         280: [("W", 0x1300, 0xFFFFFFFF), ("R", 0x13FF), ("W", 0x27FF, 0xFFFFFFFF), ("R", 0x2600)],
     })
@@ -1122,19 +1177,24 @@ def run_regs():
     case.read(model.STATUS)
 
     # A seed every 17 cycles keeps the block busy without a gap, and in each
-    # period one cycle has only a candidate in the output register. Reads 52
-    # cycles apart step through every phase of the period twice.
+    # period one cycle has only a candidate in the output register. Which
+    # cycle a read samples depends on the phase between clk and cfg_clk, so
+    # the reads follow read_sweep: 86 cycles apart, each one cycle further
+    # through the period while the phase moves by 0.22 ns, 36 of them, so
+    # that 18 in a row sample all 17 cycles of the period at any phase.
     case.note("STATUS.idle while only a lane output register is busy")
     case.configure(weights, 0x10101010, 0)
     period = model.CANDIDATE_DELAY
-    pins = Pins(1860)
+    spacing, count = read_sweep(period)
+    first_read = 20
+    pins = Pins(first_read + spacing * (count - 1) + READ_SPAN + period)
     for at in range(2, len(pins.cycles), period):
         strip = rng.randrange(20, 100)
         tag = at % 16
         pins.put(at, 0, cluster(rng, 1, strip + 1, tag))
         pins.put(at, 1, cluster(rng, 1, strip, tag))
         pins.put(at, 2, cluster(rng, 1, strip - 1, tag))
-    reads = {20 + (3 * period + 1) * n: [("R", model.STATUS)] for n in range(2 * period)}
+    reads = {first_read + spacing * n: [("R", model.STATUS)] for n in range(count)}
     case.segment(pins.cycles, actions=reads)
     case.stop()
     case.read(model.STATUS)
