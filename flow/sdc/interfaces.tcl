@@ -24,6 +24,11 @@ if {$tyne_mode eq "func"} {
   set_input_delay {*}$outside 0.0 [get_ports rst_n]
   set_input_delay {*}$outside_cfg 0.0 [get_ports cfg_rst_n]
 } elseif {$tyne_mode eq "shift"} {
+  # Every register takes its scan input while shifting and every reset is
+  # synchronous, so rst_n reaches no register in this mode and the tester holds
+  # it high. Through the test bypass it would otherwise time as a clk input into
+  # the front end's cfg_clk view of the core reset.
+  set_case_analysis 1 [get_ports rst_n]
   set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
   set_input_delay {*}$outside_cfg -max 10.0 [get_ports cfg_rst_n]
