@@ -13,6 +13,7 @@ set plan(margin_y) 18.90
 # core keeps a 40 um channel free of cells for the vertical layers.
 set plan(halo) 40.0
 set plan(pin_keepout) 3.78
+set plan(rail_gap) 0.96
 
 # Columns and units
 # Each column is, from the top: SRAM facing down, its band, the next band, SRAM
