@@ -205,9 +205,14 @@ proc connect_scan_out {port net} {
     $load disconnect
     $load connect $net
   } elseif {[llength [$target getITerms]] == 1} {
-    set bterm [$block findBTerm $port]
-    $bterm disconnect
-    $bterm connect $net
+    # The tie drove the port directly: a buffer at the pin takes its place, as
+    # on every other output.
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[string map {\[ _ \] {}} $port]_buffer"]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $target
   } else {
     error "$port shares its tie cell with other loads"
   }
