@@ -10,7 +10,7 @@ set failures {}
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 
 # Constraints, every warning while reading them is a miss
 sta::redirect_string_begin

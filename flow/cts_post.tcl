@@ -1,5 +1,6 @@
 # After the tree: SRAM clocks, constraints with the built tree, timing repair
 source [file join [file dirname [info script]] slack.tcl]
+source [file join [file dirname [info script]] rc.tcl]
 set block [ord::get_db_block]
 
 proc is_clock_buffer {inst} {

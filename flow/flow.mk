@@ -41,7 +41,9 @@ FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL) $(VIEWS
   $(FLOW_MK_DIR)/config.mk
 LATE_MK   = $(FLOW_MK_DIR)/config_route.mk $(FLOW_MK_DIR)/slack.tcl
 GDS       = $(RESULTS)/6_final.gds
-SDC      = $(wildcard $(FLOW_MK_DIR)/sdc/*)
+# The flow reads flow.sdc and the shared files; the sign-off modes' own files
+# rebuild nothing.
+SDC      = $(FLOW_MK_DIR)/sdc/flow.sdc $(wildcard $(FLOW_MK_DIR)/sdc/*.tcl)
 STAMP    = date +%s >
 
 .PHONY: synth floorplan place cts grt route eco gds views images check_place check_floorplan clean_flow
@@ -138,7 +140,7 @@ $(STAGE_DIR)/routed.odb: $(STAGE_DIR)/grt.odb
 # Last setup, hold and slew misses on the routed database
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(LATE_MK)
 	$(STAMP) $(STAGE_DIR)/eco.start
-	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$< SPEF_FILE=$(STAGE_DIR)/routed.spef,$(STAGE_DIR)/routed.spef,extract_routed)
+	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$< SPEF_PREFIX=$(STAGE_DIR)/routed,$(STAGE_DIR)/routed_fast.spef,extract_routed)
 	$(call run_script,$(FLOW_MK_DIR)/eco.tcl,$(STAGE_DIR)/eco.sdc,eco)
 	$(STAMP) $(STAGE_DIR)/eco.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
@@ -155,10 +157,10 @@ $(GDS): $(STAGE_DIR)/eco.odb
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
 
 # Hand-off views: LEF, netlist, SPEF, GDS, SDC, and Liberty at both corners
-$(STAGE_DIR)/final.spef: $(GDS) $(FLOW_MK_DIR)/extract.tcl
-	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$@,$@,extract_final)
+$(STAGE_DIR)/final_fast.spef: $(GDS) $(FLOW_MK_DIR)/extract.tcl $(FLOW_MK_DIR)/rc.tcl
+	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$(RESULTS)/6_final.odb SPEF_PREFIX=$(STAGE_DIR)/final,$@,extract_final)
 
-$(BUILD)/views/tyne_mpa_%.lib: $(STAGE_DIR)/final.spef $(FLOW_MK_DIR)/views.tcl $(SDC)
+$(BUILD)/views/tyne_mpa_%.lib: $(STAGE_DIR)/final_fast.spef $(FLOW_MK_DIR)/views.tcl $(SDC) $(FLOW_MK_DIR)/sdc/views.sdc
 	$(call run_script,$(FLOW_MK_DIR)/views.tcl CORNERS=$* VIEW_CORNER=$* VIEWS_DIR=$(BUILD)/views,$@,views_$*)
 
 # Pictures of the placed and the routed layout

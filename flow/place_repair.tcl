@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] slack.tcl]
 read_db $::env(RESULTS_DIR)/3_5_place_dp.odb
 read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
