@@ -35,6 +35,7 @@ own-checks:
 	$(call own_check,utilization,$(own_odb_env) openroad -no_splash -no_init -exit scripts/utilization.tcl); \
 	$(call own_check,clock_tree,$(own_odb_env) WORK_DIR=$(OWN_DIR)/clock_tree openroad -no_splash -no_init -exit scripts/clock_tree.tcl); \
 	$(call own_check,no_topmetal2,$(OWN_PYTHON) scripts/no_topmetal2.py $(OWN_GDS)); \
+	$(call own_check,power_sources,$(OWN_PYTHON) scripts/power_sources.py $(RESULTS)/6_final.def --check signoff/tyne_mpa.toml); \
 	$(call own_check,power_ratios,$(OWN_PYTHON) scripts/power_ratios.py $(own_odb_arg) --work $(OWN_DIR)/power_ratios); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
