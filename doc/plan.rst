@@ -461,7 +461,12 @@ state.
      - 7.27 ns and 25 ns
 
 ``test_mode`` bypasses the reset synchronizers, so that resets are
-controlled from the pins. ``scan_en`` drives the test enable of every clock
+controlled from the pins. In capture mode the tester holds each reset pin
+steady around the edges of its clock. A core reset then reaches each unit's
+own reset register at the first ``clk`` edge after ``rst_n`` changes, so the
+outputs clear at the second edge after it falls, and the front end acts on
+``cfg_rst_n`` at the first ``cfg_clk`` edge. The front end still sees the
+core reset through its two-flop synchronizer on ``cfg_clk``. ``scan_en`` drives the test enable of every clock
 gate, so all registers shift. There are nine chains, eight on ``clk`` and
 one on ``cfg_clk``, so no chain mixes clocks and no lockup latch is needed.
 Scan ports are declared in the RTL with their outputs tied low, and the

@@ -38,7 +38,11 @@ Bench runs
      - each reset alone and both at minimum length, swept over every cycle of
        a write and a read, random start state, reset during an SRAM write with
        read-back of every word, resets in mid-traffic, a reset pin falling
-       between edges, a reset in capture mode
+       between edges, resets in capture mode (``test_mode`` 1, ``scan_en``
+       0): at rest, under full load with the outputs cleared at the second
+       ``clk`` edge after ``rst_n`` falls, and during an acknowledged read
+       with ``cfg_ack`` and ``cfg_rdata`` cleared at the first ``cfg_clk``
+       edge after ``cfg_rst_n`` falls
    * - ``former``
      - drops, evictions, free-slot choice for each slot, tag wrap-around, slot
        age 12 and 13, points 3 and 4 cycles after the seed, first point 9, 10
@@ -59,7 +63,12 @@ bench).
 Not tested: counter saturation at 0xFFFF (65,535 events per counter), a
 counter write and an increment in the same core cycle (the cycle cannot be
 placed through the port), and ``scan_out``, which the stitched netlist
-drives (the scan shift simulation covers the chains).
+drives (the scan shift simulation covers the chains). In capture mode the
+release of a reset is not judged at the pins: a core reset clears
+``CTRL.run``, so no cluster is taken until a register write whose cycle
+the interface leaves open, and the register port's own cycle counts are
+open too. Nor is the front end's view of ``rst_n`` in capture mode, which
+keeps its two-flop synchronizer on ``cfg_clk``.
 
 Mutants
 -------
@@ -74,7 +83,8 @@ that remain cannot be seen at the pins, for the reasons below. With the
 regs run changed as described under "Lanes left out of the idle signal",
 the seed-1 draw passed with 29 of 30 and 20 of 20. The lanes mutant is not
 in that draw, and its one survivor (``test_mode`` stuck at 0 at the bypass
-of the core reset synchronizer) has no entry below yet.
+of the core reset synchronizer) has a case of its own in the resets run,
+described in its entry below; the mutant check has not been run since.
 
 Free-slot choice with slot 0 held live (``tyne_former``)
    The free-slot search starts from slot 0 as a default and replaces it with
@@ -154,6 +164,43 @@ Lanes left out of the idle signal (``tyne_mpa``)
    (``read of 0001 gave 00000002, expected 00000000``), and the regs run
    alone failed at bench seeds 1 to 40; all passed on the repository's RTL.
    The bench takes 23 to 27 s, as before.
+
+``test_mode`` stuck at 0 at the core reset synchronizer (``tyne_mpa``)
+   Every run held ``test_mode`` at 0 under traffic, and the capture-mode
+   pulses of the resets run (``Y`` lines) judge only register values after
+   the reset, which are the same whether ``rst_n`` passes the synchronizer or
+   not. With the bypass, ``rst_n`` reaches each unit's own reset register
+   directly (:doc:`plan`, Clocks, resets and modes), so a fall clears the
+   outputs at the second ``clk`` edge instead of the fourth, and
+   ``cfg_rst_n`` clears ``cfg_ack`` and ``cfg_rdata`` at the first
+   ``cfg_clk`` edge instead of the third. ``core_reset_edges`` and
+   ``port_reset_edges`` in ``model/tyne_model.py`` give these edges for
+   both modes, and ``model/gen_cases.py`` takes them from there.
+
+   The resets run now ends in capture mode (``P 1``, ``scan_en`` at 0). Two
+   segments of full load, sector 1 and then 0, hold ``rst_n`` low for 32
+   cycles from cycle 70, the second falling 7/16 of a ``clk`` period after
+   the falling edge, and every output is judged in every cycle with no
+   reset allowance. The generator also runs each segment with the
+   functional timing and stops unless cycles 72 and 73 expect 0 in capture
+   mode and a candidate or a record with the synchronizer. Two reads then
+   hold their request through a ``cfg_rst_n`` pulse, alone and with
+   ``rst_n``, that falls while ``cfg_ack`` is 1 (``V`` lines); ``cfg_ack``
+   and ``cfg_rdata`` must be 0 at every ``cfg_clk`` edge from the first
+   after the fall to the release, and the held request is served after it.
+
+   With the core instance's ``test_mode`` input tied to ``1'b0`` in a local
+   copy of ``rtl/tyne_mpa.sv``, ``signoff run --only lock,design,bench``
+   failed with 6 mismatches at lines 72 and 73 of the two segments
+   (``resets line 72: overlap record 80a2ae, expected 000000``). With the
+   same tie on the ``cfg_rst_n`` instance it failed with 4 (``cfg_ack 1,
+   cfg_rdata 7f44afd0 at cfg_clk edge 1 after cfg_rst_n fell (test_mode
+   1)``). Each failed the resets run at bench seeds 1 to 8, and the
+   repository's RTL passed the sign-off bench and the resets run at those
+   seeds. The bench check took 23 s against 22 s before, with 8.5 s of
+   simulation against 8.2 s, and the resets run simulates 811 us instead of
+   782 us. The coverage check passed with 99.7% of lines (635 of 637) and
+   98.3% of branches (174 of 177).
 
 Former busy without the lane operand valids (``tyne_former``)
    Every cycle with an operand valid also has the overlap unit's record

@@ -90,6 +90,12 @@ def pack_outputs(outputs):
     return candidates, record
 
 
+def expected_outputs(line):
+    """The expected candidates and record of a stream line, as pack_outputs
+    gives them."""
+    return (line >> 162) & ((1 << 99) - 1), (line >> 138) & ((1 << 24) - 1)
+
+
 def pack_line(flags, cycle, expected, alternative):
     value = (flags << 2) | (cycle.rst_n << 1) | cycle.cfg_rst_n
     for cluster in cycle.clusters:
@@ -157,6 +163,7 @@ class Case:
         self.loads_at = None
         self.transfers = 0
         self.resets = 0
+        self.test_mode = 0
 
     def note(self, text):
         self.script.append(f"# {text}")
@@ -183,6 +190,26 @@ class Case:
         self.resets += 1
         if which & RESET_CORE:
             self.core.reset()
+
+    def set_test_mode(self, level):
+        """test_mode at the pin from here on, scan_en staying 0: with 1, the
+        capture configuration (plan, Clocks, resets and modes)."""
+        self.script.append(f"P {level:x}")
+        self.test_mode = level
+
+    def held_read_reset(self, which, address):
+        """A read whose request is held through a reset that falls while
+        cfg_ack is 1. cfg_ack and cfg_rdata must be 0 from the cfg_clk edge
+        after the one at which the front end sees cfg_rst_n fall, and the
+        held request is served after the reset."""
+        before = self.core.access(False, address)
+        if which & RESET_CORE:
+            self.core.reset()
+        after = self.core.access(False, address)
+        edge = model.port_reset_edges(self.test_mode) + 1
+        self.script.append(f"V {which:x} {edge:x} {address:04x} {before:08x} {after:08x}")
+        self.transfers += 2
+        self.resets += 1
 
     def idle(self, cycles):
         self.script.append(f"I {cycles:x}")
@@ -252,15 +279,21 @@ class Case:
                 self.script.append(f"W {address:04x} {data:08x}")
                 self.transfers += 1
 
-            # rst_n at the pins: the outputs may clear from the second edge
-            # after the fall and must be clear from the fourth; the model
-            # drops its state then and ignores the pins until the release
-            # has passed the synchronizer.
+            # rst_n at the pins: the core's units see a change at the edge
+            # that core_reset_edges gives. After a fall the model drops its
+            # state at the next edge and ignores the pins until the units
+            # see the rise; it then takes the pins of the cycle that this
+            # edge begins. In functional use the outputs may also clear
+            # earlier, from the second edge after the fall. With test_mode at
+            # 1 the pin reaches the units' registers directly, and every
+            # cycle is judged exactly.
+            delay = model.core_reset_edges(self.test_mode)
             if cycle.rst_n == 0 and previous_rst == 1:
-                reset_flags.update(range(index, index + 4))
-                reset_at = index + 4
+                if not self.test_mode:
+                    reset_flags.update(range(index, index + delay + 1))
+                reset_at = index + delay + 1
             if cycle.rst_n == 1 and previous_rst == 0:
-                release_at = index + 3
+                release_at = index + delay
             previous_rst = cycle.rst_n
             if index == reset_at:
                 for core in models:
@@ -1218,6 +1251,27 @@ def pins_copy(pins, twin_pins, rng):
     return result
 
 
+def capture_reset_segment(case, pins, fall):
+    """Runs a segment in capture mode whose rst_n falls in cycle fall. A copy
+    of the case runs it with the functional timing first, and the outputs
+    must tell the two apart: in each cycle from the bypass's clear to the
+    synchronizer's, the capture-mode stream expects 0 and the functional one
+    a candidate or a record."""
+    assert case.test_mode == 1
+    functional = copy.deepcopy(case)
+    functional.test_mode = 0
+    first = len(case.stream)
+    functional.segment(pins.cycles)
+    case.segment(pins.cycles)
+    between = range(fall + model.core_reset_edges(1) + 1, fall + model.core_reset_edges(0) + 1)
+    assert between, f"{case.name}: the bypass does not clear the outputs sooner than the synchronizer"
+    for at in between:
+        capture = expected_outputs(case.stream[first + at])
+        synchronized = expected_outputs(functional.stream[first + at])
+        assert capture == (0, 0) and any(synchronized), \
+            f"{case.name}: cycle {at} of the capture-mode segment does not show the bypass"
+
+
 def run_resets():
     case = Case("resets", 108)
     rng = case.random
@@ -1330,6 +1384,36 @@ def run_resets():
         case.stop()
         for address in model.COUNTERS:
             case.write(address, 0)
+
+    # With test_mode at 1 and scan_en at 0 the reset pins act on their
+    # domains without the synchronizers (plan, Clocks, resets and modes).
+    # rst_n reaches each core unit's own reset register, so the outputs
+    # clear at the second clk edge after the fall instead of the fourth; the
+    # segment is judged in every cycle, and the release, which clears
+    # CTRL.run, leaves nothing to see at these pins. cfg_rst_n reaches the
+    # front end's registers, so cfg_ack and cfg_rdata clear at the first
+    # cfg_clk edge instead of the third.
+    case.note("capture mode: the reset pins act without the synchronizers' delay")
+    case.set_test_mode(1)
+    fall = 70
+    for phase, sector in ((0, 1), (7, 0)):
+        case.configure(weights, road, overlap, sector=sector)
+        length = 150
+        pins = sustained(rng, length)
+        pins.reset(fall, CORE_RESET_CYCLES, phase=phase)
+        twin = sustained(rng, length)
+        extend(twin, len(pins.cycles))
+        with_records(case, pins, pins_copy(pins, twin, rng), weights, road, overlap, nudged(rng, offsets, 20))
+        capture_reset_segment(case, pins, fall)
+        case.read(model.CTRL)
+        for address in model.COUNTERS:
+            case.read(address)
+    register = model.WEIGHT0 + 1
+    for which in (RESET_PORT, RESET_BOTH):
+        case.write(register, rng.getrandbits(32))
+        case.held_read_reset(which, register)
+        case.read(register)
+    case.set_test_mode(0)
     case.save("resets of each domain, alone and together")
 
 
@@ -1341,6 +1425,7 @@ Script lines, numbers in hex:
   B us                                  watchdog
   X which                               reset pulse at minimum length: 1 rst_n, 2 cfg_rst_n, 3 both
   Y which                               as X, with test_mode at 1 around the pulse
+  P level                               test_mode at level from here on (scan_en stays 0)
   I cycles                              wait, in cfg_clk cycles
   W address data                        write
   R address value mask                  read, data under mask equal to value
@@ -1360,6 +1445,10 @@ Script lines, numbers in hex:
                                         must find the outputs of each clock active
   C address a1 a2 b1 b2                 read after T: a1 or a2 if T was acknowledged in time,
                                         else b1 or b2
+  V which edge address before after     read giving before, its request held through a reset
+                                        that falls while cfg_ack is 1; cfg_ack and cfg_rdata 0
+                                        from that cfg_clk edge after the fall to the release,
+                                        then the held request is served and gives after
 
 Stream lines, 424 bits from the top: flags (8: window, reset, throughput, power window,
 then the delay of the line's reset pins after the falling edge of clk, 3 bits, in sixteenths

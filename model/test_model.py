@@ -65,6 +65,17 @@ def test_sagitta_saturation():
     assert model.sagitta(-32768, -32768, -32768, -32768, 0)[0] == 1 << 31
 
 
+# Reset edges (plan, Clocks, resets and modes)
+
+def test_reset_edges():
+    """A core reset asserts three to four edges after its pin changes and the
+    front end two to three; the model takes the lower ends. test_mode takes
+    away the two synchronizer flops, and each core unit keeps its own reset
+    register."""
+    assert (model.core_reset_edges(0), model.port_reset_edges(0)) == (3, 2)
+    assert (model.core_reset_edges(1), model.port_reset_edges(1)) == (1, 0)
+
+
 # Two instances joined at the overlap port
 
 TAG = 5

@@ -20,6 +20,12 @@ MATCH_FIRST = 7
 MATCH_LAST = 15
 COUNTER_MAX = 0xFFFF
 
+# Resets (plan, Clocks, resets and modes): a reset pin passes the two flops of
+# its tyne_reset_sync, which test_mode bypasses, and in the core each unit's
+# own reset register.
+RESET_SYNC_FLOPS = 2
+UNIT_RESET_FLOPS = 1
+
 # Register map
 CTRL = 0x0000
 STATUS = 0x0001
@@ -98,6 +104,25 @@ class Cluster:
     @property
     def region(self):
         return 2 * self.ring + (self.strip >> 6)
+
+
+def core_reset_edges(test_mode=0):
+    """The clk edge, counted from a change of rst_n between two edges, after
+    which the core's units see the change: three in functional use (the
+    lower end of the plan's three to four), one with test_mode at 1, where
+    only the unit's own register is left. After a fall the core's registers
+    clear at the next edge; after a rise the core takes the pins of the cycle
+    that this edge begins."""
+    return UNIT_RESET_FLOPS + (0 if test_mode else RESET_SYNC_FLOPS)
+
+
+def port_reset_edges(test_mode=0):
+    """The cfg_clk edge, counted from a change of cfg_rst_n between two
+    edges, after which the front end sees the change: two in functional use
+    (the lower end of the plan's two to three), none with test_mode at 1,
+    where the pin drives the front end's reset. After a fall its registers,
+    cfg_ack and cfg_rdata among them, clear at the next edge."""
+    return 0 if test_mode else RESET_SYNC_FLOPS
 
 
 def pack_record(crossing, ring, x2, lanes):

@@ -31,6 +31,13 @@ Outputs held from a reset fall to the next edge (run ``resets``)
 This check is the bench's own, not the model's, so it was shown on a local copy of the RTL outside the repository in which ``cand_valid[0]`` is ANDed with the ``rst_n`` pin and ``cfg_rdata`` with the ``cfg_rst_n`` pin.
 The bench built on that copy failed the run with ``candidates and record changed from 7aaeb68... to 6aaeb68... after a reset fall, before the next clk edge`` and the matching ``cfg_ack and cfg_rdata`` message; on the repository's RTL it passes, with 6 falls judged with the clk outputs active and 11 with the cfg_clk outputs active.
 
+Capture-mode reset edges (run ``resets``)
+-----------------------------------------
+
+``core_reset_edges`` in ``model/tyne_model.py`` was changed locally to keep one synchronizer flop with ``test_mode`` at 1 (two edges instead of one), the cases were regenerated and ``+test=resets +seed=1`` was run on the bench.
+Result: BENCH FAIL (3 mismatches), at line 72 of the two capture-mode segments the outputs were 0 where the broken model expected a record in both and candidates in the second (``overlap record 000000, expected 80a2ae``).
+The edit was reverted (the file compares equal to its saved copy), the cases were regenerated (equal to the saved ones) and the run passed.
+
 Register aliases one address bit away (run ``regs``)
 -----------------------------------------------------
 

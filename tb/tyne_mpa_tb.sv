@@ -576,6 +576,45 @@ module tyne_mpa_tb;
     end
   endtask
 
+  // A read whose request is held through a reset pulse that falls while
+  // cfg_ack is 1. From the given cfg_clk edge after the fall until the
+  // release, cfg_ack and cfg_rdata must be 0 at every edge; the held request
+  // is then served after the reset.
+  task automatic held_read_reset(input int which, input int edge_limit, input logic [15:0] address,
+                                 input logic [31:0] value_before, input logic [31:0] value_after);
+    int judged;
+    judged = 0;
+    start_transfer(1'b0, address, '0);
+    wait_ack(1'b1, 1'b0);
+    if (cfg_rdata != value_before)
+      fail($sformatf("%s: read of %h before the reset gave %h, expected %h", test_name, address, cfg_rdata, value_before));
+    fork
+      pulse_reset(which);
+      begin
+        int edges = 0;
+        forever begin
+          @(posedge cfg_clk);
+          if (cfg_rst_n) break;
+          edges++;
+          #1.0;
+          if (edges >= edge_limit) begin
+            judged++;
+            if (cfg_ack || cfg_rdata != '0)
+              fail($sformatf("%s: cfg_ack %b, cfg_rdata %h at cfg_clk edge %0d after cfg_rst_n fell (test_mode %b), expected 0 from edge %0d",
+                             test_name, cfg_ack, cfg_rdata, edges, test_mode, edge_limit));
+          end
+        end
+      end
+    join
+    if (judged == 0) fail($sformatf("%s: no cfg_clk edge judged after cfg_rst_n fell", test_name));
+    wait_ack(1'b1, 1'b0);
+    if (cfg_rdata != value_after)
+      fail($sformatf("%s: held read of %h after the reset gave %h, expected %h", test_name, address, cfg_rdata, value_after));
+    cfg_req = 1'b0;
+    wait_ack(1'b0, 1'b0);
+    repeat (next_random(port_random, 2)) @(negedge cfg_clk);
+  endtask
+
   // Script
   int watchdog_us = 0;
 
@@ -637,6 +676,11 @@ module tyne_mpa_tb;
           test_mode = 1'b0;
           @(negedge cfg_clk);
         end
+        "P": begin
+          test_mode = field[0][0];
+          @(negedge cfg_clk);
+        end
+        "V": held_read_reset(field[0], field[1], field[2][15:0], field[3], field[4]);
         "I": repeat (field[0]) @(negedge cfg_clk);
         "G": begin
           segment_first = field[0];
