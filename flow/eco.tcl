@@ -118,8 +118,10 @@ if {!$fix} {
       set y [expr {double($y) / [llength $group] / $units}]
       insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $group \
         -location [list $x $y] -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
-      [$block findNet eco_clknet_$index] setSigType CLOCK
-      puts [format "ECO: eco_clkbuf_%d at (%.1f, %.1f) um drives %d sinks of %s" $index $x $y [llength $group] $net_name]
+      # insert_buffer may add a number to the names given
+      set leaf [[sta::sta_to_db_pin [lindex $group 0]] getNet]
+      $leaf setSigType CLOCK
+      puts [format "ECO: %s at (%.1f, %.1f) um drives %d sinks of %s" [$leaf getName] $x $y [llength $group] $net_name]
       incr index
       set left $rest
     }
