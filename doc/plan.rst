@@ -563,9 +563,11 @@ former, is 1785.60 - 236.8 - 784.48 - 2 x 40 = 684.32 um wide.
 
 Signals cross an SRAM only on Metal5, so each SRAM edge that faces the
 centre column has a 40 um hard placement blockage. Back-to-back edges and
-edges on the core boundary have none. Each pin edge keeps one row
-(3.78 um) free for pin access, and the capture flops sit in the two rows
-after it, under the output pins that drive them. ``flow/macros.tcl``
+edges on the core boundary have none. The rows stop one row (3.78 um)
+short of every SRAM edge and 0.96 um short of its sides, which keeps the
+pin edges free for pin access and keeps every rail, cell and fill cell off
+the SRAM's own Metal1 at its outline. The capture flops sit in the two rows
+after a pin edge's gap, under the output pins that drive them. ``flow/macros.tcl``
 places the SRAMs by master and unit name, and ``flow/plan.tcl`` holds the
 orientations, halos and pin sides that both the flow and the floorplan
 check read.
@@ -584,7 +586,8 @@ TopMetal1 there. Nothing is drawn on TopMetal2.
 
 The chip feeds the block where its TopMetal2 straps cross the block's
 TopMetal1 straps. We assume a 200 um pitch of such crossings on every
-TopMetal1 strap. A static estimate on an earlier outline (activity 0.2 on
+TopMetal1 strap, starting 100 um above the die's lower edge, and the
+sign-off drop check is fed at exactly those points. A static estimate on an earlier outline (activity 0.2 on
 every net, slow corner, 117 mW) gave 1.35% drop on VDD and 0.45% on VSS
 against the 3% limit; the sign-off drop check on the routed block, with the
 bench's activity, replaces it.
