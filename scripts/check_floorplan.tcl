@@ -348,19 +348,24 @@ proc scan_load {net} {
   return ""
 }
 
+# Every buffer below the net is followed, since the last Q of a chain can feed
+# functional buffers beside the port's own.
 proc reaches_port {net port} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return 1 }
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm X] getNet]
+  set level [list $net]
+  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+    set next {}
+    foreach net $level {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+          set out [[[$iterm getInst] findITerm X] getNet]
+          if {$out ne "NULL"} { lappend next $out }
+        }
       }
     }
-    if {$next eq "" || $next eq "NULL"} { return 0 }
-    set net $next
+    set level $next
   }
   return 0
 }
