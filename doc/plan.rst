@@ -564,7 +564,7 @@ former, is 1785.60 - 236.8 - 784.48 - 2 x 40 = 684.32 um wide.
 Signals cross an SRAM only on Metal5, so each SRAM edge that faces the
 centre column has a 40 um hard placement blockage. Back-to-back edges and
 edges on the core boundary have none. The rows stop one row (3.78 um)
-short of every SRAM edge and 0.96 um short of its sides, which keeps the
+short of every SRAM edge and 2.40 um short of its sides, which keeps the
 pin edges free for pin access and keeps every rail, cell and fill cell off
 the SRAM's own Metal1 at its outline. The capture flops sit in the two rows
 after a pin edge's gap, under the output pins that drive them. ``flow/macros.tcl``

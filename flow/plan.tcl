@@ -13,7 +13,7 @@ set plan(margin_y) 18.90
 # core keeps a 40 um channel free of cells for the vertical layers.
 set plan(halo) 40.0
 set plan(pin_keepout) 3.78
-set plan(rail_gap) 0.96
+set plan(rail_gap) 2.40
 
 # Columns and units
 # Each column is, from the top: SRAM facing down, its band, the next band, SRAM
@@ -56,8 +56,10 @@ proc column_layout {core_lly core_ury macro_height} {
   # The flipped SRAM's pin edge lies on a row boundary, as the upright SRAMs' do.
   # Back to back with the SRAM below, it ended 0.58 um short of one, and the
   # rail's via stacks to the TopMetal1 straps there blocked the Metal2 pins
-  # beneath them.
-  set y_mid [expr {$core_lly + ceil(($y_low + 2.0 * $macro_height - $core_lly) / $row - 1e-6) * $row - $macro_height}]
+  # beneath them. The two SRAMs' wells also need 1.8 um between them (NW.b1),
+  # so at least 2 um separate their back edges.
+  set back_gap 2.0
+  set y_mid [expr {$core_lly + ceil(($y_low + 2.0 * $macro_height + $back_gap - $core_lly) / $row - 1e-6) * $row - $macro_height}]
   set split [expr {($y_top + $y_mid + $macro_height) / 2.0}]
   return [dict create \
     sram_top $y_top sram_middle $y_mid sram_bottom $y_low \
