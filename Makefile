@@ -3,6 +3,8 @@ SHELL := /bin/bash
 
 NUM_CORES ?= 8
 SIGNOFF_CORES ?= 6
+# --record on a run whose figures are to be kept in runs/signoff.csv
+SIGNOFF_ARGS ?=
 CONFIG := signoff/tyne_mpa.toml
 
 include flow/flow.mk
@@ -34,6 +36,6 @@ ci:
 
 # Whole sign-off on the GDS, then the project's own checks
 signoff: $(GDS)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -72,6 +72,8 @@ Test
 
 There are nine scan chains: ``scan_in[k]`` to ``scan_out[k]``, chains 0 to
 7 on ``clk`` and chain 8 on ``cfg_clk``. Shift runs both clocks at 40 ns
-with ``scan_en`` and ``test_mode`` at 1. In capture mode (``scan_en`` 0,
+with ``scan_en``, ``test_mode`` and ``rst_n`` at 1. In capture mode (``scan_en`` 0,
 ``test_mode`` 1) the resets come straight from their pins, past the
-synchronizers, and must be held steady around each capture edge.
+synchronizers, and must be held steady around each capture edge. At-speed
+capture needs ``rst_n`` high, since the block's capture-mode timing holds
+it there; patterns that pulse a reset must stop or slow the clocks for it.

@@ -461,8 +461,9 @@ state.
      - 7.27 ns and 25 ns
 
 ``test_mode`` bypasses the reset synchronizers, so that resets are
-controlled from the pins. In capture mode the tester holds each reset pin
-steady around the edges of its clock. A core reset then reaches each unit's
+controlled from the pins. At-speed capture runs with ``rst_n`` held high,
+and the tester pulses the reset pins only with the clocks stopped or slow,
+holding each pin steady around the edges of its clock. A core reset then reaches each unit's
 own reset register at the first ``clk`` edge after ``rst_n`` changes, so the
 outputs clear at the second edge after it falls, and the front end acts on
 ``cfg_rst_n`` at the first ``cfg_clk`` edge. The front end still sees the
