@@ -185,8 +185,10 @@ if {!$fix} {
 
   # Antennas on the rerouted nets
   # Each round of diodes needs another detailed route; three rounds at most.
-  for {set round 0} {$round < 3} {incr round} {
-    if {![repair_antennas -ratio_margin 30]} break
+  # repair_antennas can report work with no violation left, so check_antennas
+  # decides.
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 30
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
