@@ -125,23 +125,29 @@ if {!$fix} {
       }
       set x [expr {double($x) / [llength $group] / $units}]
       set y [expr {double($y) / [llength $group] / $units}]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $group \
-        -location [list $x $y] -buffer_name eco${round}_clkbuf_$index -net_name eco${round}_clknet_$index
+      set left $rest
+      if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $group \
+        -location [list $x $y] -buffer_name eco${round}_clkbuf_$index -net_name eco${round}_clknet_$index} message]} {
+        puts "ECO: no buffer for [llength $group] sinks of $net_name: $message"
+        puts $summary "round$round clock buffer skipped on $net_name: $message"
+        continue
+      }
       # insert_buffer may add a number to the names given
       set leaf [[sta::sta_to_db_pin [lindex $group 0]] getNet]
       $leaf setSigType CLOCK
       puts [format "ECO: %s at (%.1f, %.1f) um drives %d sinks of %s" [$leaf getName] $x $y [llength $group] $net_name]
       incr index
-      set left $rest
     }
   }
 
   # Slew, capacitance and setup, then hold
-  # The margins cover the small differences between this session's timing and
-  # sign-off's.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  # The margins cover the rerouting of the repaired nets, after which a second
+  # round failed (EST-0104 on the first change to a database that this script
+  # wrote): a single round left one hold endpoint at -0.023 ns and 9 slews
+  # with margins of 0.05 ns and 10%.
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin 0.03 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin 0.08 -verbose
 
   # Only new and resized cells move
   set changed {}

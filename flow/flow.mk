@@ -137,13 +137,11 @@ $(STAGE_DIR)/routed.odb: $(STAGE_DIR)/grt.odb
 	$(STAMP) $(STAGE_DIR)/route.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
 
-# Last setup, hold and slew misses on the routed database, in two rounds
+# Last setup, hold and slew misses on the routed database
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(LATE_MK)
 	$(STAMP) $(STAGE_DIR)/eco.start
 	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$< SPEF_PREFIX=$(STAGE_DIR)/routed,$(STAGE_DIR)/routed_fast.spef,extract_routed)
-	$(call run_script,$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=1 ECO_INPUT=$(STAGE_DIR)/routed ECO_OUTPUT=$(STAGE_DIR)/eco_1,$(STAGE_DIR)/eco_1.sdc,eco_1)
-	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$(STAGE_DIR)/eco_1.odb SPEF_PREFIX=$(STAGE_DIR)/eco_1,$(STAGE_DIR)/eco_1_fast.spef,extract_eco_1)
-	$(call run_script,$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=2 ECO_INPUT=$(STAGE_DIR)/eco_1 ECO_OUTPUT=$(STAGE_DIR)/eco,$(STAGE_DIR)/eco.sdc,eco)
+	$(call run_script,$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=1 ECO_INPUT=$(STAGE_DIR)/routed ECO_OUTPUT=$(STAGE_DIR)/eco,$(STAGE_DIR)/eco.sdc,eco)
 	$(STAMP) $(STAGE_DIR)/eco.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
 
