@@ -153,6 +153,7 @@ if {!$fix} {
   # of this session's setup repair only.
   set_false_path -setup -from [get_ports rst_n] -to [get_clocks cfg_clk]
   repair_timing -setup -setup_margin 0.03 -repair_tns 100 -verbose
+  unset_path_exceptions -setup -from [get_ports rst_n] -to [get_clocks cfg_clk]
   repair_timing -hold -hold_margin 0.08 -verbose
 
   # Only new and resized cells move
