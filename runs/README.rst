@@ -211,6 +211,62 @@ SRAMs in the core, from ``report_design_area``.
      - not measured
      - :doc:`eco_first`
 
+   * - place-9
+     - placement, repaired and legal, wire capacitance by corner
+     - 0.025
+     - 0.00
+     - -0.473 / -0.219
+     - not measured
+     - not routed
+     - 1,004,031, 48%
+     - :doc:`signoff_first`
+   * - cts-4
+     - clock tree, repaired
+     - -0.452
+     - -0.45
+     - 0.010 / 0.012
+     - not routed
+     - not routed
+     - 1,093,578, 52%
+     - :doc:`signoff_first`
+   * - grt-4
+     - global route, repaired, antennas
+     - -0.463
+     - -0.70
+     - 0.064 / 0.041
+     - 0
+     - not routed
+     - 1,109,346, 53%
+     - :doc:`signoff_first`
+   * - route-3
+     - detailed route, antennas, fill
+     - -0.359
+     - -0.62
+     - 0.016 / -0.024
+     - 0
+     - 0
+     - 1,109,346, 53% before fill
+     - :doc:`eco_second`
+   * - eco-4
+     - ECO, one round, GDS
+     - -0.376
+     - -0.38
+     - 0.130 / -0.109
+     - 0
+     - 0
+     - not measured
+     - :doc:`eco_second`
+
+From ``place-9`` on, the stage scripts scale the wire capacitance by corner
+(``flow/rc.tcl``), so these rows are not comparable with the ones above them.
+In ``cts-4``, ``grt-4``, ``route-3`` and ``eco-4`` the worst setup path is
+``rst_n`` through the test bypass into ``u_core_reset_seen``, which the flow
+mode times and no sign-off mode does (see :doc:`signoff_first`). The rebuild
+from synthesis to the GDS (``place-9`` to ``eco-4``) took 107 min 24 s:
+synthesis 1 min 21 s, floorplan 16 s, placement 7 min 20 s, clock tree
+1 min 28 s, global route 10 min 27 s, detailed route with fill 54 min 01 s,
+ECO 30 min 07 s and GDS 2 min 24 s.
+
 ``place-7`` took 7 min 39 s from a clean build: synthesis 1 min 17 s, floorplan
 19 s and placement 6 min 03 s. ``cts-2`` took 1 min 40 s and ``grt-2`` 8 min 21 s,
 of which pin access 3 min 19 s and the repair hook 3 min 32 s. The rerun from
@@ -234,6 +290,6 @@ From ``build/tyne_mpa/timing_routed.txt``, written by ``flow/eco.tcl``::
    eco fast setup_wns_ns 1.340 setup_tns_ns 0.00 hold_wns_ns 0.045 hold_tns_ns 0.00
    eco misses setup 1 hold 0 slew 11 capacitance 0
 
-The figures after the ECO time the re-routed nets from placement estimates, not
-from a new extraction, and 11 nets remain over the flow's 1.0 ns slew limit.
-Neither DRC, LVS nor the sign-off command's timing has been run on this GDS.
+The figures after the ECO come from an extraction in the ECO's session at
+nominal capacitance, and 11 nets remained over the flow's 1.0 ns slew limit.
+The whole sign-off run on this GDS is ``full-1`` (:doc:`signoff_first`).
