@@ -552,14 +552,39 @@ The first estimate of the plan (about 1,600 x 1,070 um) assumed 520,000 um2
 of cells after scan and repair. The RTL has more registers than that
 estimate, and the tie cells were not in it.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``f312119``, the last change to ``rtl/``. The
+first whole sign-off runs (``runs/signoff_first.rst``) called for changes to
+the constraints, the floorplan and the flow, and none to the RTL. The
+outline is fixed at the one ``flow/size.tcl`` derives from that RTL, 52% at
+1.5:1, and the rebuild from a clean checkout in run ``place-9`` gave it
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 1825.92 x 1217.16 um, 2,222,437 um2
+   * - core
+     - 1785.60 x 1179.36 um, 2,105,865 um2
+
+A later RTL change needs a reason from a report, a review or a failing
+test, and rebuilds the design from synthesis.
+
 Macros and bands
 ~~~~~~~~~~~~~~~~
 
 Each column holds three SRAMs. From the top: an SRAM facing down, its band,
 the next band, an SRAM facing up, and an SRAM facing down, back to back
-with it, above the last band. Each band is therefore
-(1179.36 - 3 x 118.78) / 3 = 274.34 um high, and the two upper bands form
-the 549 um channel between two pin edges. The centre column, for the
+with it, above the last band. The bands start at about a third of the
+free height each, (1179.36 - 3 x 118.78) / 3 = 274.34 um, and are then
+snapped to rows: the last band is 272.16 um high, the back-to-back pair
+stands 4.36 um apart (their wells need 1.8 um, rule NW.b1), and the two
+upper bands form the 544.32 um channel between two pin edges. The centre column, for the
 former, is 1785.60 - 236.8 - 784.48 - 2 x 40 = 684.32 um wide.
 
 Signals cross an SRAM only on Metal5, so each SRAM edge that faces the
