@@ -276,6 +276,8 @@ synthesis 1 min 16 s, floorplan 18 s, placement 10 min 05 s, clock tree
 
 Other records:
 
+- :doc:`signoff_first` and :doc:`signoff_second` are the two whole sign-off runs.
+- :doc:`eco_second` records the ECO with corner-scaled parasitics.
 - :doc:`pdn_metal5` explains why Metal5 straps run over the SRAMs only.
 - :doc:`check_floorplan_flipped` shows the floorplan check failing on a flipped SRAM.
 - :doc:`check_place_faults` shows the placed checks failing on a bad constraint, a

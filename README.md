@@ -13,36 +13,49 @@ flat in IHP SG13G2 at 137.5 MHz, with six SRAM macros.
 
 ## Status
 
-Not signed off. The RTL, model, bench, constraints and the whole flow are in
-place at full size, and the design is routed with no router or antenna
-violations. The ECO on the routed database and the GDS have run once
-(`eco-2`, 11 nets still over the flow's 1.0 ns slew limit), but a whole
-`signoff run` has not been made, and RTL freeze has not been declared, so
-the outline can still change. Figures come from commit `8cadca1` and the runs
-named in `runs/README.rst`.
+Not signed off. RTL freeze is declared at commit `f312119` and the outline
+is fixed: die 1825.92 x 1217.16 um (2,222,437 um2), core 1785.60 x 1179.36 um
+(`doc/plan.rst`, RTL freeze). The whole sign-off run `full-2`
+(`make signoff SIGNOFF_ARGS=--record`) on the GDS that the flow of commit
+`8163f02` rebuilt from a clean build gave
+
+    SIGNOFF FAIL tyne_mpa (not signed off): 27 passed; failed: slack, clocks
+
+DRC (0 violations), LVS, routing, antennas, drop, power, every timing mode
+but the two items below, and every function and logic check pass. The two
+misses stand in `signoff/pending`:
+
+- hold at the fast corner: -0.109 ns on 2 of 10,911 endpoints, left by the
+  ECO's rerouting (`runs/eco_second.rst`);
+- port skew: port registers behind the gated `u_regs.read_clk` tree are
+  clocked up to 0.99 ns after the mean arrival at the slow corner, against
+  0.5 ns.
+
+Every own check passes. Figures below come from `full-2` and the own checks
+on the same database (`runs/signoff_second.rst`). The flow's clock tree
+still routes some leaf and trunk nets round lane 2's SRAM: the ECO buffers
+the register pins behind them, but one tree buffer input reads 0.864 ns of
+slew at the slow corner (own check `clock_tree`).
 
 | target (specification) | measured | run |
 |---|---|---|
-| one triplet per lane per cycle | 1.0 | bench `workload` under `signoff --only bench` |
-| latency at most 18 cycles | 17 cycles | every bench run |
-| bit-exact against the model | 10 of 10 runs pass, also on the synthesized and placed netlists | `signoff --only bench,gatesim` |
-| core clock 7.27 ns, slow corner with OCV | 0.000 ns placed (ideal clocks), +0.012 ns after the tree, -0.596 ns at global route, -1.377 ns routed and extracted (6 endpoints), -0.000 ns after the ECO (re-routed nets estimated) | `place-8`, `cts-3`, `grt-3`, `route-2`, `eco-2` |
-| hold 50 ps uncertainty, fast corner | met after the tree; -0.010 ns routed (2 endpoints); +0.045 ns after the ECO | `cts-3`, `route-2`, `eco-2` |
-| utilization 52% at 1.5:1 | 52% after the tree, die 1825.92 x 1217.16 um | `cts-3`, own check `utilization` |
+| one triplet per lane per cycle | 1.0 | `full-2`, bench `workload` |
+| latency at most 18 cycles | 17 cycles | `full-2`, every bench run |
+| bit-exact against the model | every bench run passes on the RTL, the synthesized and the final netlist | `full-2` (`bench`, `gatesim`) |
+| core clock 7.27 ns, slow corner with OCV, every mode | setup +0.110 ns (func and capture), +6.20 ns (shift) | `full-2` (`slack`) |
+| hold, 50 ps uncertainty | +0.130 ns slow, +0.035 ns typical, **-0.109 ns fast (2 endpoints, pending)** | `full-2` (`slack`) |
+| clocks | register clock slew at most 95 ps typical; **port skew 0.99 ns (pending)**; insertion 2.95 ns slow | `full-2` (`clocks`), own check `clock_tree` |
+| utilization 52% at 1.5:1 | 53.0% final, die 1825.92 x 1217.16 um | `full-2`, own check `utilization` |
 | at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops` |
-| idle power at most 15% of full load | 11.1% (estimate, placement wires) | own check `power_ratios`, tree database |
-| 25% load at most 40% of full load | 34.2% (estimate, placement wires) | own check `power_ratios`, tree database |
-| static IR drop 3% per rail | 1.35% estimate on an earlier outline | `runs/pdn_metal5.rst` |
-| scan: nine chains shift | 9 of 9 | own check `scan_shift` |
-| mutants, coverage | pass on four mutant draws; 99.7% of lines, 98.3% of branches | `signoff --only mutants,coverage` |
-| routing | 0 overflow, 0 router violations, 0 antenna violations | `grt-3`, `route-2` |
-| DRC, LVS, sign-off timing, power and drop | not run yet | |
-
-The power figures use placement estimates of the wires, so they are
-estimates until the routed run. The sign-off checks that have run
-(`lock`, `design`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`,
-`size`, `structure`, `crossings`, and the early `sdc`, `constrained` and
-`exceptions`) pass.
+| power at full load | 114.0 mW (typical corner, bench workload) | `full-2` (`power`) |
+| idle power at most 15% of full load | 11.9% of 87.29 mW standard-cell power | own check `power_ratios`, sign-off SPEF |
+| 25% load at most 40% of full load | 34.7% | own check `power_ratios`, sign-off SPEF |
+| static IR drop 3% per rail | 0.20% (2.4 mV), fed at 108 points a rail | `full-2` (`ir`) |
+| scan: nine chains shift | 9 of 9, 5,148 flops | own check `scan_shift` |
+| outputs known after reset | 6 of 6 | own check `four_state` |
+| no TopMetal2 | 0 shapes | own check `no_topmetal2` |
+| mutants, coverage | 29 of 30 all, 20 of 20 control; 99.7% of lines, 98.3% of branches | `full-2` (`mutants`, `coverage`) |
+| DRC, LVS, routing, antennas | 0 DRC violations, LVS clean, 0 router violations, 0 antenna violations | `full-2` |
 
 ## Documents
 
