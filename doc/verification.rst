@@ -84,7 +84,10 @@ regs run changed as described under "Lanes left out of the idle signal",
 the seed-1 draw passed with 29 of 30 and 20 of 20. The lanes mutant is not
 in that draw, and its one survivor (``test_mode`` stuck at 0 at the bypass
 of the core reset synchronizer) has a case of its own in the resets run,
-described in its entry below; the mutant check has not been run since.
+described in its entry below. The whole sign-off run ``full-2``
+(``runs/signoff_second.rst``) then drew the seed-1 mutants on the final RTL
+and bench and passed with 29 of 30 and 20 of 20; its one survivor is the
+free-slot choice with slot 0 held live, below.
 
 Free-slot choice with slot 0 held live (``tyne_former``)
    The free-slot search starts from slot 0 as a default and replaces it with
