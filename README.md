@@ -86,7 +86,10 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the rest of the flow |
 | `make own-checks` | the project's own checks on the final layout |
-| `make signoff` | the GDS from scratch, the whole sign-off run and the own checks |
+| `make signoff` | the GDS from scratch, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`) |
 
 `build/` holds every generated file. Runs use 8 threads by default
-(`NUM_CORES`).
+(`NUM_CORES`). From a clean build, `make signoff` takes about three hours:
+107 minutes to the GDS, 50 minutes of sign-off on 12 cores
+(`SIGNOFF_CORES`, 48 minutes of it DRC) and about 15 minutes of own checks.
+Items that are not met yet stand in `signoff/pending`.
