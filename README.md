@@ -31,6 +31,8 @@ misses stand in `signoff/pending`:
   clocked up to 0.99 ns after the mean arrival at the slow corner, against
   0.5 ns.
 
+`make views` ran on the same database; each corner's Liberty comes from a
+session of its own (clock to `cand_valid[0]` 3.75 ns slow, 1.64 ns fast).
 Every own check passes. Figures below come from `full-2` and the own checks
 on the same database (`runs/signoff_second.rst`). The flow's clock tree
 still routes some leaf and trunk nets round lane 2's SRAM: the ECO buffers
@@ -85,6 +87,7 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make synth`, `make floorplan`, `make place` | the flow, each stage from the previous saved database |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the rest of the flow |
+| `make views` | hand-off views in `build/views`: Liberty at each corner (a session each), LEF, netlist, SPEF by corner, GDS and SDC |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the GDS from scratch, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`) |
 
