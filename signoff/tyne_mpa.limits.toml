@@ -84,3 +84,18 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# Outline, fixed at RTL freeze: die 1825.92 x 1217.16 um, derived from 52%
+# utilization (standard cells and SRAMs over the core) at 1.5:1. The area may
+# move by less than one placement site of width; the die stays 1.5 times as
+# wide as tall.
+[[goal]]
+figure = "die_area_um2"
+min = 2222000
+max = 2223000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
