@@ -656,6 +656,55 @@ def run_random(seed, sector):
     case.save(f"random traffic and overlap records, sector {sector}")
 
 
+def free_slot_choices(put, base):
+    """Openings that find slot 0 and a higher slot both free, on stations 1
+    and 3 at once, in two rounds. Returns the cycle after the last cluster.
+
+    Round one: tag 2 sits in slot 1 while slot 0 has expired, so tag 3 at
+    cycle 15 finds slot 0 free and slot 1 in its last cycle of visibility,
+    with a point booked into it the cycle before and a seed of tag 2 looking
+    at it in that same cycle. Round two: tag 8 alone in slot 0 is in that
+    state when tag 9 arrives. In both rounds three more tags fill the other
+    slots, the next tag evicts the one that took the contested slot, and the
+    evicted tag's seed finds nothing. Round one also drops the fifth point of
+    tag 3. In round two two more evictions follow, and tag 8 comes back after
+    its slot expired and pairs only with its new points."""
+
+    def points(at, tag, count=1):
+        for n in range(count):
+            for station, shift in ((0, 0), (2, 1)):
+                put(base + at + n, station, 30 + 6 * tag + shift + (at + n) % 3, tag)
+
+    def seed(at, tag):
+        put(base + at, 1, 30 + 6 * tag, tag)
+
+    # round one: tag 3 may take expired slot 0 or slot 1 at age 12
+    points(0, 1)
+    points(2, 2)
+    for at in (5, 9, 14):
+        points(at, 2)
+    points(15, 3, 2)
+    points(18, 3)
+    points(20, 3)
+    points(22, 3)
+    for at, tag in ((17, 4), (19, 5), (21, 6), (23, 7)):
+        points(at, tag)
+    for at, tag in ((3, 1), (11, 2), (12, 2), (19, 3), (24, 3), (25, 4), (26, 7), (27, 5)):
+        seed(at, tag)
+
+    # round two: tag 9 may take slot 0 at age 12 or free slot 1
+    base += 50
+    for at in (0, 4, 8, 12):
+        points(at, 8)
+    points(13, 9, 2)
+    for at, tag in ((16, 10), (18, 11), (20, 12), (22, 13), (24, 14), (26, 8)):
+        points(at, tag)
+    points(28, 8)
+    for at, tag in ((9, 8), (15, 9), (21, 12), (23, 9), (25, 13), (26, 14), (27, 11), (29, 8), (30, 10)):
+        seed(at, tag)
+    return base + 31
+
+
 def run_former():
     case = Case("former", 104)
     rng = case.random
@@ -665,7 +714,7 @@ def run_former():
     weights = weights_near_half(rng)
     road = 0x28282808
     case.configure(weights, road, 0)
-    pins = Pins(930)
+    pins = Pins(1020)
     ring = 1
 
     def put(at, station, strip, tag, ring_bit=ring):
@@ -815,6 +864,8 @@ def run_former():
             put(base + 33, 1, 50, lone_tag)
             base += 48
 
+    free_slot_choices(put, 930)
+
     case.segment(pins.cycles)
     case.stop()
     for address in model.COUNTERS:
@@ -822,7 +873,7 @@ def run_former():
     for address in (model.DROP1, model.EVICT3):
         case.write(address, 0x1234)
         case.read(address)
-    case.save("slot rules: full slots, eviction, tag wrap, late and early points")
+    case.save("slot rules: full slots, eviction, free-slot choice, tag wrap, late and early points")
 
 
 def run_overlap():
