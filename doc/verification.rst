@@ -44,9 +44,10 @@ Bench runs
        with ``cfg_ack`` and ``cfg_rdata`` cleared at the first ``cfg_clk``
        edge after ``cfg_rst_n`` falls
    * - ``former``
-     - drops, evictions, free-slot choice for each slot, tag wrap-around, slot
-       age 12 and 13, points 3 and 4 cycles after the seed, first point 9, 10
-       and 13 cycles before it, road limit, equal-cost ranking
+     - drops, evictions, free-slot choice for each slot, slot 0 and a higher
+       slot free at an opening, tag wrap-around, slot age 12 and 13, points 3
+       and 4 cycles after the seed, first point 9, 10 and 13 cycles before it,
+       road limit, equal-cost ranking
    * - ``overlap``
      - twin records 0 to 5 cycles early and late, twins with and without a
        pairing, tolerance and ``min_lanes`` limits, both sector settings
@@ -87,17 +88,82 @@ of the core reset synchronizer) has a case of its own in the resets run,
 described in its entry below. The whole sign-off run ``full-2``
 (``runs/signoff_second.rst``) then drew the seed-1 mutants on the final RTL
 and bench and passed with 29 of 30 and 20 of 20; its one survivor is the
-free-slot choice with slot 0 held live, below.
+free-slot choice with slot 0 held live, below. That mutant only renames the
+slots and is equivalent. The former run now has traffic for it all the same,
+and the bench and mutant checks on commit 0698fc9 (``signoff run --only
+lock,design,bench,mutants``, seed 1) passed with the same figures: 29 of 30
+caught over all modules (3 more proved equivalent, 3 set aside by rule) and
+20 of 20 in control logic, with that mutant still the one survivor.
+Coverage and the gate-level runs were not repeated for this change.
 
 Free-slot choice with slot 0 held live (``tyne_former``)
-   The free-slot search starts from slot 0 as a default and replaces it with
-   the lowest slot that is not live, while whether any slot is free (and so
-   whether an eviction is counted) comes from the true liveness. The fault
-   only renumbers free slots: when slot 0 and a higher slot are both free the
-   new crossing goes into the higher one. No reader depends on a slot's
-   number, since appends, seeds and the x write-back follow the slot of the
-   tag, eviction picks by opening age, and a free slot's contents are never
-   read.
+   The mutant holds ``live[0]`` at 1 in the free-slot search of station 3
+   (``u_former.g_outer[1].free_slot``). A new tag then takes the lowest free
+   slot above 0, and slot 0 only when it is the only free one. Whether any
+   slot is free, and so whether an eviction is counted, still comes from the
+   true liveness.
+
+   This is an equivalent mutant. The search order becomes 1, 2, 3, 0 instead
+   of 0, 1, 2, 3, which is the same order with every slot k renamed
+   k + 1 modulo 4. Nothing else in the former depends on a slot's number:
+
+   * A point or a seed finds its slot by tag. At most one slot that a seed
+     can see holds a given tag, because a tag opens a slot only when no live
+     slot holds it, and a slot in its first expired cycle becomes free at the
+     same edge.
+   * An eviction takes the slot opened first. Live slots always differ in
+     age, because a station opens at most one slot a cycle, so the index
+     order never breaks a tie.
+   * The slot numbers carried down the pipeline (``line_slot_q`` for the x
+     write-back, ``seen_slot_q`` to ``slot_q10`` for the seed's x read) only
+     index the same slot again, and are renamed with it.
+
+   A core reset frees every slot and clears the pending bookings, so from
+   the first cycle after it the mutant's slot k + 1 holds exactly what the
+   original's slot k holds, and every output and counter is the same. A
+   slot's stored tag, strips and x values are read only after their own
+   booking has written them, in both designs. The argument needs that
+   reset: from a start of zeros without one, all four slots look live with
+   tag 0 and the renaming does not hold. For example, with tags 1 and
+   2 opened 0 and 2 cycles after a reset, the original puts them in slots 0
+   and 1 and the mutant in slots 1 and 2. Tag 3 arriving 15 cycles after the
+   reset finds tag 1's slot long free and tag 2's slot in its first expired
+   cycle. Both designs reuse tag 1's old slot (0 in the original, 1 in the
+   mutant), and the seed of tag 2 that views its slot in that same cycle
+   sees all four of its points in both.
+
+   The former run now contains this traffic (``free_slot_choices`` in
+   ``model/gen_cases.py``), on stations 1 and 3 at once. In round one tag 3
+   opens while slot 0 is long free and tag 2's slot is in its first expired
+   cycle, with a point booked into it the cycle before and a seed viewing it.
+   In round two tag 9 opens while slot 0 is in its first expired cycle and
+   viewed by tag 8's seed. In both rounds further tags then evict the tag
+   that took the contested slot, and round one drops a fifth point.
+   ``test_free_slot_choices`` in ``model/test_cases.py`` checks that the
+   traffic reaches these three cases on both stations, and that taking the
+   lowest free slot above 0 renames slot k to k + 1 in every opening. It was
+   seen to fail with the seed of tag 2 taken out, with tag 9 opened a cycle
+   later, and with the evicting tags taken out.
+
+   With the mutation in a local copy of the RTL, on station 3 alone and on
+   both stations, ``signoff run --only design,bench`` passed, the former
+   run included. A probe in a copy of the former counted openings into slot
+   0 with another slot free: 59 in the former run, against 51 before, and
+   only the new traffic has the two cases above on station 3.
+
+   The former alone was also simulated against the mutant (station 3, and
+   both stations) on 21 million cycles of random traffic with narrow tag
+   ranges, varying density and occasional resets, and against a search from
+   slot 3 down (which renames slot k to 3 - k) on 10 million of them. Every output was equal in every cycle,
+   the operand registers held between candidates included. On 11 million of
+   the cycles the renaming of slot k to k + 1 was checked as well, and held
+   for ages, counts, live tags and pending bookings in every cycle. The same
+   harness failed at once on a former whose seeds miss a slot in its last
+   visible cycle. A bounded proof of the two formers from a reset reached
+   only seven ``clk`` cycles in three minutes, less than a slot's life, and
+   was stopped, so the argument above stands without a machine proof. The
+   sign-off bench took 61 s in that run on a loaded machine, and the
+   mutant check 264 s.
 
 Lane SRAM enabled in every cycle (``tyne_lane``)
    The macro is then read every cycle and the capture register takes a new
