@@ -7,12 +7,15 @@ workload, idle and quarter runs. A first pass gives the run's verdict and its
 steady window (FIGURE power_window_start_ns and power_window_end_ns); a second
 pass writes SAIF over that window only. OpenROAD then reads the database, the
 parasitics, the functional SDC and the SAIF, and reports power at the typical
-corner. Standard-cell power is the total less macros and pads.
+corner, or at each corner of --corners. Standard-cell power is the total less
+macros and pads; --report writes it split into the clock tree, the other
+standard cells and the SRAMs, by run and corner.
 
 Limits: idle at most 15% of the workload's power, quarter load at most 40%.
-Parasitics: the sign-off run's typical SPEF where it is newer than the
-database, else an extraction with the platform's RCX rules, else (before
-routing) the placement estimate, which the report names.
+Parasitics: --spef CORNER=FILE where given; else the sign-off run's SPEF of
+the corner where it is newer than the database; else, at the typical corner, an
+extraction with the platform's RCX rules, and (before routing) the placement
+estimate, which the report names. The ratios are judged at every corner.
 
 Exits 1 on a ratio over its limit or a failed bench run, 2 when the check
 cannot run.
@@ -31,10 +34,16 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
-CELL_LIB = PLATFORM / "lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_DIR = PDK / "libs.ref/sg13g2_sram"
 SRAMS = ("RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
-CORNER = "typ_1p20V_25C"
+# Liberty corners of the standard cells and of the SRAMs, by the flow's corner name
+CORNERS = {
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+CELL_LIB = PLATFORM / f"lib/sg13g2_stdcell_{CORNERS['typ'][0]}.lib"
+CORNER = CORNERS["typ"][0]
 RUNS = ("workload", "idle", "quarter")
 LIMITS = {"idle": 0.15, "quarter": 0.40}
 
@@ -124,12 +133,14 @@ def is_routed(odb, work):
     return int(match.group(1)) > 0
 
 
-def parasitics(odb, work):
+def parasitics(odb, work, corner="typ"):
     """Returns the SPEF to read, or None for the placement estimate, and its origin."""
-    spef = ROOT / f"build/signoff/tyne_mpa/parasitics/{CORNER}.spef"
+    spef = ROOT / f"build/signoff/tyne_mpa/parasitics/{CORNERS[corner][0]}.spef"
     routed = is_routed(odb, work)
     if routed and spef.exists() and spef.stat().st_mtime > odb.stat().st_mtime:
         return spef, f"sign-off SPEF {spef.relative_to(ROOT)}"
+    if corner != "typ":
+        fail(f"no SPEF of the {corner} corner newer than {odb}: name one with --spef {corner}=FILE")
     if routed:
         extracted = work / "nominal.spef"
         script = work / "extract.tcl"
@@ -231,10 +242,12 @@ def window_saif(saif, start_ns):
     return windowed
 
 
-def power(odb, spef, saif, name, work):
-    """Standard-cell power in watts and the annotated share of pins."""
+def power(odb, spef, saif, name, work, corner="typ"):
+    """Standard-cell power in watts, the power groups and the annotated share of pins."""
+    cells, srams = CORNERS[corner]
+    name = name if corner == "typ" else f"{name}_{corner}"
     script = work / f"power_{name}.tcl"
-    libs = [CELL_LIB] + [SRAM_DIR / f"lib/{sram}_{CORNER}.lib" for sram in SRAMS]
+    libs = [PLATFORM / f"lib/sg13g2_stdcell_{cells}.lib"] + [SRAM_DIR / f"lib/{sram}_{srams}.lib" for sram in SRAMS]
     lines = [f"read_liberty {{{lib}}}" for lib in libs]
     lines += [f"read_db {{{odb}}}", f"cd {{{ROOT}}}", "set clock_tree_built 1", "read_sdc flow/sdc/func.sdc",
               "set_propagated_clock [all_clocks]"]
@@ -269,6 +282,40 @@ def power(odb, spef, saif, name, work):
     return totals["total"] - totals["macro"] - totals["pad"], totals, share
 
 
+def corner_spefs(entries):
+    """{corner: SPEF} from --spef CORNER=FILE entries."""
+    found = {}
+    for entry in entries:
+        corner, _, path = entry.partition("=")
+        if corner not in CORNERS or not path:
+            fail(f"--spef takes CORNER=FILE with a corner of {', '.join(CORNERS)}, not {entry}")
+        found[corner] = Path(path).resolve()
+        if not found[corner].exists():
+            fail(f"no SPEF {found[corner]}")
+    return found
+
+
+def split_report(path, odb_named, netlist, runs, figures, origins, ratios):
+    """Power by run and corner, split into clock tree, other standard cells and SRAMs."""
+    lines = [f"Power of {odb_named}, simulating {netlist}, over each run's steady window", ""]
+    for corner, by_run in figures.items():
+        lines.append(f"{CORNERS[corner][0]} ({origins[corner]}), mW:")
+        lines.append(f"  {'run':9s} {'window ns':>17s} {'clock tree':>10s} {'other cells':>11s} "
+                     f"{'std cells':>9s} {'SRAMs':>7s} {'total':>8s}")
+        for name, (cells, totals, _share) in by_run.items():
+            window = f"{runs[name]['start']:.0f}-{runs[name]['end']:.0f}"
+            lines.append(f"  {name:9s} {window:>17s} {1e3 * totals['clock']:10.3f} "
+                         f"{1e3 * (cells - totals['clock']):11.3f} {1e3 * cells:9.3f} "
+                         f"{1e3 * totals['macro']:7.3f} {1e3 * totals['total']:8.3f}")
+        lines.append(f"  idle {100 * ratios[corner]['idle']:.1f}%, quarter {100 * ratios[corner]['quarter']:.1f}% "
+                     "of the workload's standard-cell power")
+        lines.append("")
+    lines.append("std cells = clock tree + other cells: the total less SRAMs and pads. The clock tree is")
+    lines.append("OpenSTA's clock group (tree buffers and clock gates); the flops' own clock-pin power")
+    lines.append("stays with the other cells.")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", type=Path, help="database (default: files.odb)")
@@ -277,7 +324,16 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--idle-limit", type=float, default=LIMITS["idle"])
     parser.add_argument("--quarter-limit", type=float, default=LIMITS["quarter"])
+    parser.add_argument("--corners", default="typ",
+                        help=f"comma-separated corners of {', '.join(CORNERS)} (default: typ)")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="parasitics of a corner (default: see above)")
+    parser.add_argument("--report", type=Path, help="file for the split report")
     args = parser.parse_args()
+    corners = args.corners.split(",")
+    if not corners or any(corner not in CORNERS for corner in corners):
+        fail(f"--corners takes names of {', '.join(CORNERS)}, not {args.corners}")
+    given = corner_spefs(args.spef)
 
     args.work.mkdir(parents=True, exist_ok=True)
     work = args.work.resolve()
@@ -288,7 +344,12 @@ def main():
     netlist = args.netlist.resolve() if args.netlist else netlist_of(odb, work)
     if not netlist.exists():
         fail(f"no netlist {netlist}")
-    spef, origin = parasitics(odb, work)
+    spefs, origins = {}, {}
+    for corner in corners:
+        if corner in given:
+            spefs[corner], origins[corner] = given[corner], f"SPEF {given[corner]}"
+        else:
+            spefs[corner], origins[corner] = parasitics(odb, work, corner)
 
     design = json.loads((ROOT / "design.json").read_text())
     period = design["clocks"][0]["period_ns"]
@@ -303,35 +364,47 @@ def main():
             print(f"  MISS  {error}")
         fail("a bench run failed", 1)
 
-    with ThreadPoolExecutor(max_workers=min(3, args.jobs)) as pool:
-        figures = dict(zip(RUNS, pool.map(
-            lambda name: power(odb, spef, runs[name]["saif"], name, work), RUNS)))
+    jobs = [(corner, name) for corner in corners for name in RUNS]
+    with ThreadPoolExecutor(max_workers=min(len(jobs), args.jobs)) as pool:
+        results = pool.map(lambda job: power(odb, spefs[job[0]], runs[job[1]]["saif"], job[1], work, job[0]),
+                           jobs)
+    figures = {corner: {} for corner in corners}
+    for (corner, name), result in zip(jobs, results):
+        figures[corner][name] = result
 
-    print(f"Power of {odb_named} at {CORNER}, simulating "
-          f"{args.netlist or 'the netlist written from it'}")
-    print(f"  parasitics: {origin}")
     missed = 0
-    for name, (cells, totals, share) in figures.items():
-        window = runs[name]
-        shown = "unknown" if share is None else f"{100 * share:.1f}%"
-        print(f"  {name:9s} window {window['start']:.0f} to {window['end']:.0f} ns, standard cells "
-              f"{1e3 * cells:.3f} mW (macros {1e3 * totals['macro']:.3f} mW), pins annotated {shown}")
-        if share is None or share < MIN_ANNOTATED:
-            print(f"  MISS  {name}: the SAIF reaches {shown} of the pins, under {100 * MIN_ANNOTATED:.0f}%")
-            missed += 1
-    full = figures["workload"][0]
-    if full <= 0:
-        fail("the workload's standard-cell power is not positive", 1)
     ratios = {}
-    for name, limit in (("idle", args.idle_limit), ("quarter", args.quarter_limit)):
-        ratios[name] = figures[name][0] / full
-        ok = ratios[name] <= limit
-        missed += not ok
-        print(f"  {'pass' if ok else 'MISS'}  {name} {100 * ratios[name]:.1f}% of full load "
-              f"(at most {100 * limit:.0f}%)")
+    for corner in corners:
+        print(f"Power of {odb_named} at {CORNERS[corner][0]}, simulating "
+              f"{args.netlist or 'the netlist written from it'}")
+        print(f"  parasitics: {origins[corner]}")
+        for name, (cells, totals, share) in figures[corner].items():
+            window = runs[name]
+            shown = "unknown" if share is None else f"{100 * share:.1f}%"
+            print(f"  {name:9s} window {window['start']:.0f} to {window['end']:.0f} ns, standard cells "
+                  f"{1e3 * cells:.3f} mW (macros {1e3 * totals['macro']:.3f} mW), pins annotated {shown}")
+            if share is None or share < MIN_ANNOTATED:
+                print(f"  MISS  {name}: the SAIF reaches {shown} of the pins, under {100 * MIN_ANNOTATED:.0f}%")
+                missed += 1
+        full = figures[corner]["workload"][0]
+        if full <= 0:
+            fail(f"the workload's standard-cell power at {corner} is not positive", 1)
+        ratios[corner] = {}
+        for name, limit in (("idle", args.idle_limit), ("quarter", args.quarter_limit)):
+            ratios[corner][name] = figures[corner][name][0] / full
+            ok = ratios[corner][name] <= limit
+            missed += not ok
+            print(f"  {'pass' if ok else 'MISS'}  {name} {100 * ratios[corner][name]:.1f}% of full load "
+                  f"(at most {100 * limit:.0f}%)")
+    if args.report:
+        split_report(args.report, odb_named, args.netlist or "the netlist written from it", runs, figures,
+                     origins, ratios)
     status = "PASS" if missed == 0 else "FAIL"
-    print(f"power_ratios: {status}: idle {100 * ratios['idle']:.1f}%, quarter {100 * ratios['quarter']:.1f}% "
-          f"of {1e3 * full:.2f} mW, {odb_named.name}{'' if spef else ' before routing'}")
+    verdict = "; ".join(f"{'' if len(corners) == 1 else corner + ' '}idle {100 * ratios[corner]['idle']:.1f}%, "
+                        f"quarter {100 * ratios[corner]['quarter']:.1f}% "
+                        f"of {1e3 * figures[corner]['workload'][0]:.2f} mW" for corner in corners)
+    routed = all(spefs.values())
+    print(f"power_ratios: {status}: {verdict}, {odb_named.name}{'' if routed else ' before routing'}")
     sys.exit(1 if missed else 0)
 
 
