@@ -604,19 +604,66 @@ Power grid
 Metal1 rails (0.44 um) are tied by via stacks to vertical TopMetal1 straps,
 5.0 um wide at a 100 um pitch per net with VDD and VSS 50 um apart. The
 straps run the full height of the die and are the block's supply pins.
-Metal5 straps, 2.0 um wide at a 20 um pitch per net, cross every SRAM and
-connect its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Metal5 straps
-over the standard cells left rail channels that the grid generator could
-not repair (``runs/pdn_metal5.rst``), so the rails go straight up to
-TopMetal1 there. Nothing is drawn on TopMetal2.
+Horizontal Metal5 straps, 2.0 um wide, cross the standard cells at a pitch of
+151.20 um (40 rows) per net with VDD and VSS 75.60 um apart, and connect to
+TopMetal1 only. Across every SRAM they are denser, 20 um per net, and connect
+its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Nothing is drawn on
+TopMetal2.
+
+The Metal5 straps run parallel to the rails, and the rails reach TopMetal1
+through Metal5. A strap therefore lies between two rails and keeps the Metal5
+spacing (0.24 um) from the TopVia1 pads of both (0.62 um tall), otherwise the
+grid generator drops those rails' via stacks (``runs/pdn_metal5_cells.rst``).
+This allows at most 2.68 um and a pitch of whole rows. A strap on a rail of its
+own net would be joined to it by one via stack along the whole rail, a wall of
+Metal2 and Metal4 for vertical routes. Since the straps do not touch the rails,
+they cannot lower the drop along a rail, where the worst drop lies, and they
+only carry current between TopMetal1 straps (under 10 uA each, against the
+4 mA that Metal5 allows in 2.0 um). The drop sets no bound on them, and the
+pitch follows from the Metal5 tracks that they take from the long horizontal
+routes between the stations, the former and the lanes. A 2.0 um strap, as wide
+as the SRAM straps, blocks six 0.42 um tracks, so at 40 rows per net the
+straps take 3.4% of the Metal5 tracks over the cells. The table gives the
+static drop of run ``pdn-cells`` for several pitches, also with the feeds of
+the TopMetal1 strap nearest the worst point (x = 1595.16 um, VDD) removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal5 pitch per net over the cells
+     - Metal5 tracks taken over the cells
+     - worst drop VDD
+     - worst drop VSS
+     - worst drop VDD, one strap unfed
+   * - none
+     - 0
+     - 8.135 mV (0.75%)
+     - 5.768 mV (0.53%)
+     - 8.293 mV
+   * - 151.20 um (used)
+     - 3.4%
+     - 8.135 mV (0.75%)
+     - 5.768 mV (0.53%)
+     - 8.265 mV
+   * - 113.40 um
+     - 4.5%
+     - 8.135 mV (0.75%)
+     - 5.768 mV (0.53%)
+     - not run
+   * - 37.80 um
+     - 13.2%
+     - 8.132 mV (0.75%)
+     - 5.768 mV (0.53%)
+     - 8.223 mV
 
 The chip feeds the block where its TopMetal2 straps cross the block's
 TopMetal1 straps. We assume a 200 um pitch of such crossings on every
 TopMetal1 strap, starting 100 um above the die's lower edge, and the
-sign-off drop check is fed at exactly those points. A static estimate on an earlier outline (activity 0.2 on
-every net, slow corner, 117 mW) gave 1.35% drop on VDD and 0.45% on VSS
-against the 3% limit; the sign-off drop check on the routed block, with the
-bench's activity, replaces it.
+sign-off drop check is fed at exactly those points. The figures above are
+static estimates at the slow corner (1.08 V) with those feed points, on the
+placed database before the clock tree, with an activity of 0.2 on every net
+(59.5 mW). The limit is 3% per rail. The sign-off drop check on the routed
+block, with the bench's activity, replaces them.
 
 Verification
 ------------
