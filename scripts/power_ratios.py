@@ -43,7 +43,6 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
 CELL_LIB = PLATFORM / f"lib/sg13g2_stdcell_{CORNERS['typ'][0]}.lib"
-CORNER = CORNERS["typ"][0]
 RUNS = ("workload", "idle", "quarter")
 LIMITS = {"idle": 0.15, "quarter": 0.40}
 
