@@ -147,13 +147,7 @@ if {!$fix} {
   # with margins of 0.05 ns and 10%.
   repair_design -slew_margin 20 -cap_margin 20 -verbose
 
-  # No sign-off mode times rst_n through the test bypass into the cfg_clk
-  # domain (functional mode has test_mode at 0, and shift and capture hold
-  # rst_n high), and repair on that path stopped with GRT-0703. It is left out
-  # of this session's setup repair only.
-  set_false_path -setup -from [get_ports rst_n] -to [get_clocks cfg_clk]
   repair_timing -setup -setup_margin 0.03 -repair_tns 100 -verbose
-  unset_path_exceptions -setup -from [get_ports rst_n] -to [get_clocks cfg_clk]
   repair_timing -hold -hold_margin 0.08 -verbose
 
   # Only new and resized cells move

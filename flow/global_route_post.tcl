@@ -12,7 +12,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
 # Slew, capacitance and setup
-repair_design -verbose
+repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
