@@ -282,6 +282,10 @@ Other records:
 - :doc:`check_floorplan_flipped` shows the floorplan check failing on a flipped SRAM.
 - :doc:`check_place_faults` shows the placed checks failing on a bad constraint, a
   missing output delay and a displaced SRAM.
+- :doc:`views_full2` lists the hand-off views of ``full-2`` and shows each of their
+  checks failing on a damaged view.
+- :doc:`power_full2` gives the power of ``full-2`` at idle, 25% and full load, at
+  the typical and slow corners.
 
 ``eco-2`` (``make gds`` after ``route-2``, 31 min 18 s on 8 threads) repaired
 125 cells and routed 287 nets again to 0 router violations, then wrote the GDS.
