@@ -9,6 +9,7 @@ CONFIG := signoff/tyne_mpa.toml
 
 include flow/flow.mk
 include scripts/own_checks.mk
+include flow/views.mk
 
 .PHONY: model-test cases bench function early ci signoff
 
@@ -35,7 +36,7 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off on the GDS, then the project's own checks
-signoff: $(GDS)
+signoff: $(GDS) views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

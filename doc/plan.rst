@@ -665,6 +665,56 @@ placed database before the clock tree, with an activity of 0.2 on every net
 (59.5 mW). The limit is 3% per rail. The sign-off drop check on the routed
 block, with the bench's activity, replaces them.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south centre and reaches 5,148 registers, 96% of them
+behind 186 clock gates, and the six SRAMs. The tree is built in three steps
+(``flow/cts_pre.tcl``, ``flow/cts_post.tcl``, ``flow/clock_balance.tcl``).
+
+1. Clock gates are split at the SRAMs. A gate whose registers lie on both
+   sides of an SRAM (seven of them, the former's lane operands and lane 2's
+   later stages, whose registers sit in lane 2's band and above the lane SRAM
+   stack) gets a copy for the registers on the far side, placed at their
+   centre. Each subtree then stays on one side of the stack.
+2. The tree builder clusters at most eight registers within 40 um, and at
+   most eight clock gates within 100 um, with buffers every 100 um. Left to
+   itself it grouped gates up to 1,569 um apart.
+3. Any clock pin over 0.16 ns of slew at the slow corner gets a buffer at
+   the centre of its slow neighbours, or halfway to them when they lie more
+   than 150 um from the driver, which also builds the trunk from the ``clk``
+   pin to the tree's root. The registers are then grouped by the clock net
+   that reaches them, and every group whose mean arrival at the slow corner
+   is more than 0.25 ns before the latest group gets a buffer between the net
+   and its registers, one a pass, until it is within the window. This
+   balances gated subtrees against ungated ones.
+
+The SRAMs are clocked early on purpose. Each gets a buffer of its own from
+a tree buffer whose arrival is at least 0.7 ns before the mean register
+arrival, since an SRAM's read path needs the time and its inputs have
+several nanoseconds of setup slack to give.
+
+Clock slew is held to 0.20 ns on every clock pin at every corner
+(``set_max_transition -clock_path`` in ``flow/sdc/clocks.tcl``). Sign-off
+allows 150 ps at the register clock pins at the typical corner. The kit's
+clock buffers switch 1.54 times slower at the slow corner than at the
+typical one (``sg13g2_buf_8`` and ``sg13g2_buf_16`` output transition at
+the same load), so 0.20 ns at the slow corner is 0.13 ns at the typical
+corner, 20 ps inside the limit. The tree is built to 0.16 ns on the
+placement estimate, which leaves 0.04 ns for the routed wires, and the ECO
+buffers any pin over 0.18 ns on the extracted wires.
+
+The register arrival spread at the slow corner is aimed at 0.35 ns, about
+5% of the period. Balancing to 0.25 ns on the placement estimate leaves
+0.10 ns for routing. Port registers must lie within 0.5 ns of the mean
+arrival at every corner for sign-off, which the same window covers.
+
+Hold is repaired with a margin of 0.05 ns after the tree and at global
+route, and of 0.08 ns in the ECO on extracted wires, since the ECO's own
+rerouting moves the repaired nets again. The ECO runs in rounds, each a
+session of its own on the last round's database and extraction, until a
+round finds nothing to fix or fixes nothing, three at most.
+
 Verification
 ------------
 

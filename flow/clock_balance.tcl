@@ -2,9 +2,9 @@
 # The tree builder balances the gated subtrees against the free ones only
 # coarsely, and each clock gate's registers sit where their data is. Registers
 # are grouped by the clock net that reaches them, and a group whose mean arrival
-# at the slow corner lies more than the window before the latest group gets
-# a buffer in front of its registers, one a pass, until it is inside.
-# Late groups are left as built, so insertion grows by at most one window.
+# at the slow corner lies more than the window before the latest registers gets
+# a buffer in front of its registers, one a pass, until it is inside. Late
+# groups are left as built, so insertion grows by at most one window.
 
 proc clock_register_groups {} {
   set groups {}
@@ -45,10 +45,19 @@ proc balance_clock_tree {clock window buffer_cell passes} {
     if {![dict size $arrivals]} {
       error "clock balance: no register groups on $clock"
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-    puts [format "clock balance %s pass %d: groups %d, mean arrival %.3f to %.3f ns" \
-      $clock $pass [dict size $arrivals] $earliest $latest]
+    # The window hangs from the 99th percentile of the registers, so that a
+    # few late registers on a long wire don't pull every group up to them.
+    set weighted {}
+    dict for {name arrival} $arrivals {
+      foreach pin [dict get $groups $name] {
+        lappend weighted $arrival
+      }
+    }
+    set weighted [lsort -real $weighted]
+    set latest [lindex $weighted [expr {int(0.99 * ([llength $weighted] - 1))}]]
+    set earliest [lindex $weighted 0]
+    puts [format "clock balance %s pass %d: groups %d, mean arrival %.3f to %.3f ns, 99th percentile %.3f ns" \
+      $clock $pass [dict size $arrivals] $earliest [lindex $weighted end] $latest]
     set early 0
     dict for {name arrival} $arrivals {
       if {$arrival >= $latest - $window} continue
@@ -123,7 +132,29 @@ proc repair_clock_slew {limit buffer_cell prefix} {
         set x [expr {$x + $pin_x}]
         set y [expr {$y + $pin_y}]
       }
-      set location [list [expr {$x / [llength $group] / $units}] [expr {$y / [llength $group] / $units}]]
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      # Far from the driver, the buffer goes halfway, so that its own input wire
+      # is short enough; the next pass takes the rest.
+      set net [$block findNet $net_name]
+      set driver_xy {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver_xy [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      if {[llength $driver_xy] == 2} {
+        lassign $driver_xy driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $units} {
+          set x [expr {($x + $driver_x) / 2.0}]
+          set y [expr {($y + $driver_y) / 2.0}]
+        }
+      }
+      set location [list [expr {$x / $units}] [expr {$y / $units}]]
       if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $group \
         -location $location -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index} message]} {
         puts "clock slew: no buffer for [llength $group] pins of $net_name: $message"

@@ -1,9 +1,13 @@
 # ORFS settings of tyne_mpa from the clock tree to the GDS
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the clock tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Liberty's fanout limit of 8 binds the clock tree too. Register clusters span
+# 40 um at most and clock-gate clusters 100 um. Left to itself, the tree builder
+# grouped clock gates up to 1,569 um apart (CTS-0029), and their arrivals
+# spread over 0.77 ns at the slow corner.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100
 export PRE_CTS_TCL      = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/cts_post.tcl
 # Port budgets count from the mean clock arrival once the tree exists, so timing

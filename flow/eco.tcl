@@ -22,25 +22,20 @@ set block [ord::get_db_block]
 
 # Parasitics
 # Nets that the repair changes are estimated from placement until they are
-# routed again.
-estimate_parasitics -placement
+# routed again. From the second round on, the database holds nets that the
+# first round routed, and that estimate ahead of the SPEF stopped the round's
+# first change with EST-0104, so there the new nets go unestimated until the
+# round's own extraction.
+if {$round == 1} {
+  estimate_parasitics -placement
+}
 foreach corner {slow fast} {
   read_spef -corner $corner ${input}_$corner.spef
 }
 
-# Register clock pins over the clock slew limit
-# Sign-off allows 150 ps at the typical corner; the slow corner is judged here,
-# with some margin.
-set ::clock_slew_limit 0.14
-proc slow_clock_sinks {limit} {
-  set sinks {}
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
-    if {[get_property $pin slew_max] > $limit} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
+# Clock pins over the SDC's 0.20 ns, less a margin for the rerouted wires
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::clock_slew_limit 0.18
 
 proc misses {} {
   return [list \
@@ -48,7 +43,7 @@ proc misses {} {
     hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast]) < 0}] \
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
-    clock_slew [llength [slow_clock_sinks $::clock_slew_limit]]]
+    clock_slew [dict size [slow_clock_pins $::clock_slew_limit]]]
 }
 
 if {$round == 1} {
@@ -76,6 +71,12 @@ if {!$fix} {
   puts $summary "round$round nothing to fix"
   close $summary
   file copy -force $input.odb $output.odb
+  foreach corner {slow fast} {
+    file copy -force ${input}_$corner.spef ${output}_$corner.spef
+  }
+  set status [open $output.status w]
+  puts $status clean
+  close $status
 } else {
   # Cells and connections before the repair
   set masters {}
@@ -90,55 +91,10 @@ if {!$fix} {
   remove_fillers
   global_route -start_incremental
 
-  # Clock leaves
-  # Some gated nets have registers on both sides of an SRAM, and the router takes
-  # their leaf wire around it. Slow sinks within 60 um of each other get a
-  # buffer of their own at their centre.
-  set units [$block getDbUnitsPerMicron]
-  set by_net {}
-  foreach pin [slow_clock_sinks $::clock_slew_limit] {
-    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  set index 0
-  dict for {net_name sinks} $by_net {
-    set left $sinks
-    while {[llength $left]} {
-      set seed [lindex $left 0]
-      set seed_xy [lrange [[sta::sta_to_db_pin $seed] getAvgXY] 1 2]
-      set group {}
-      set rest {}
-      foreach pin $left {
-        set xy [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2]
-        set distance [expr {abs([lindex $xy 0] - [lindex $seed_xy 0]) + abs([lindex $xy 1] - [lindex $seed_xy 1])}]
-        if {$distance <= 60 * $units && [llength $group] < 8} {
-          lappend group $pin
-        } else {
-          lappend rest $pin
-        }
-      }
-      set x 0
-      set y 0
-      foreach pin $group {
-        lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] px py
-        set x [expr {$x + $px}]
-        set y [expr {$y + $py}]
-      }
-      set x [expr {double($x) / [llength $group] / $units}]
-      set y [expr {double($y) / [llength $group] / $units}]
-      set left $rest
-      if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $group \
-        -location [list $x $y] -buffer_name eco${round}_clkbuf_$index -net_name eco${round}_clknet_$index} message]} {
-        puts "ECO: no buffer for [llength $group] sinks of $net_name: $message"
-        puts $summary "round$round clock buffer skipped on $net_name: $message"
-        continue
-      }
-      # insert_buffer may add a number to the names given
-      set leaf [[sta::sta_to_db_pin [lindex $group 0]] getNet]
-      $leaf setSigType CLOCK
-      puts [format "ECO: %s at (%.1f, %.1f) um drives %d sinks of %s" [$leaf getName] $x $y [llength $group] $net_name]
-      incr index
-    }
-  }
+  # Clock pins
+  # Some gated nets have registers on both sides of an SRAM, and the router
+  # takes their wires round it.
+  set index [repair_clock_slew $::clock_slew_limit sg13g2_buf_8 eco${round}_clkbuf]
 
   # Slew, capacitance and setup, then hold
   # The margins cover the rerouting of the repaired nets, after which a second
@@ -203,7 +159,7 @@ if {!$fix} {
   # Each round of diodes needs another detailed route; three rounds at most.
   # repair_antennas can report work with no violation left, so check_antennas
   # decides.
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  for {set pass 0} {$pass < 3 && [check_antennas] > 0} {incr pass} {
     repair_antennas -ratio_margin 30
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
   }
@@ -225,10 +181,14 @@ if {!$fix} {
   foreach corner {slow fast} {
     read_spef -corner $corner ${output}_$corner.spef
   }
+  set after [misses]
   set summary [open $::env(STAGE_DIR)/timing_routed.txt a]
   write_slack $summary "round$round after"
-  puts $summary "round$round after misses [misses]"
+  puts $summary "round$round after misses $after"
   close $summary
+  set status [open $output.status w]
+  puts $status [expr {$after eq $before ? "unchanged" : "changed"}]
+  close $status
   report_checks -path_delay max -scenes slow -group_path_count 5 -format end
   report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 }

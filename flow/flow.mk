@@ -32,12 +32,11 @@ define run_script
 endef
 
 # Scripts by stage, so that a later stage's change leaves the earlier ones standing
-CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl)
+CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl)
 ROUTE_TCL = $(addprefix $(FLOW_MK_DIR)/,global_route_pre.tcl global_route_post.tcl)
 ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl extract.tcl)
 IMAGE_TCL = $(FLOW_MK_DIR)/image.tcl
-VIEWS_TCL = $(FLOW_MK_DIR)/views.tcl
-FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL) $(VIEWS_TCL),$(wildcard $(FLOW_MK_DIR)/*.tcl)) \
+FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL),$(wildcard $(FLOW_MK_DIR)/*.tcl)) \
   $(FLOW_MK_DIR)/config.mk
 LATE_MK   = $(FLOW_MK_DIR)/config_route.mk $(FLOW_MK_DIR)/slack.tcl
 GDS       = $(RESULTS)/6_final.gds
@@ -46,7 +45,7 @@ GDS       = $(RESULTS)/6_final.gds
 SDC      = $(FLOW_MK_DIR)/sdc/flow.sdc $(wildcard $(FLOW_MK_DIR)/sdc/*.tcl)
 STAMP    = date +%s >
 
-.PHONY: synth floorplan place cts grt route eco gds views images check_place check_floorplan clean_flow
+.PHONY: synth floorplan place cts grt route eco gds images check_place check_floorplan clean_flow
 
 synth: $(STAGE_DIR)/synth.odb
 floorplan: $(STAGE_DIR)/floorplan.odb
@@ -56,7 +55,6 @@ grt: $(STAGE_DIR)/grt.odb
 route: $(STAGE_DIR)/routed.odb
 eco: $(STAGE_DIR)/eco.odb
 gds: $(GDS)
-views: $(BUILD)/views/tyne_mpa_slow.lib $(BUILD)/views/tyne_mpa_fast.lib
 images: $(ROOT_DIR)/runs/placed.png $(ROOT_DIR)/runs/routed.png
 
 # Synthesis
@@ -138,10 +136,24 @@ $(STAGE_DIR)/routed.odb: $(STAGE_DIR)/grt.odb
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
 
 # Last setup, hold and slew misses on the routed database
-$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(LATE_MK)
+# Each round is a session of its own on the last round's database and SPEF.
+# The rounds stop when one finds nothing to fix or fixes nothing, or after
+# ECO_ROUNDS.
+ECO_ROUNDS ?= 3
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(FLOW_MK_DIR)/clock_balance.tcl $(LATE_MK)
 	$(STAMP) $(STAGE_DIR)/eco.start
 	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$< SPEF_PREFIX=$(STAGE_DIR)/routed,$(STAGE_DIR)/routed_fast.spef,extract_routed)
-	$(call run_script,$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=1 ECO_INPUT=$(STAGE_DIR)/routed ECO_OUTPUT=$(STAGE_DIR)/eco,$(STAGE_DIR)/eco.sdc,eco)
+	rm -f $(STAGE_DIR)/eco_round*
+	input=$(STAGE_DIR)/routed; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  output=$(STAGE_DIR)/eco_round$$round; \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=$$output \
+	    RUN_LOG_NAME_STEM=eco_round$$round; \
+	  test -f $$output.sdc || { echo "eco round $$round did not pass, see $(LOGS)/eco_round$$round.log"; exit 1; }; \
+	  input=$$output; \
+	  [ "$$(cat $$output.status)" = changed ] || break; \
+	done; \
+	for suffix in .sdc _slow.spef _fast.spef .odb; do cp $$input$$suffix $(STAGE_DIR)/eco$$suffix; done
 	$(STAMP) $(STAGE_DIR)/eco.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
 
@@ -155,13 +167,6 @@ $(GDS): $(STAGE_DIR)/eco.odb
 	@test -f $@ || { echo "no GDS, see $(LOGS)/6_1_merge.log"; exit 1; }
 	$(STAMP) $(STAGE_DIR)/gds.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
-
-# Hand-off views: LEF, netlist, SPEF, GDS, SDC, and Liberty at both corners
-$(STAGE_DIR)/final_fast.spef: $(GDS) $(FLOW_MK_DIR)/extract.tcl $(FLOW_MK_DIR)/rc.tcl
-	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$(RESULTS)/6_final.odb SPEF_PREFIX=$(STAGE_DIR)/final,$@,extract_final)
-
-$(BUILD)/views/tyne_mpa_%.lib: $(STAGE_DIR)/final_fast.spef $(FLOW_MK_DIR)/views.tcl $(SDC) $(FLOW_MK_DIR)/sdc/views.sdc
-	$(call run_script,$(FLOW_MK_DIR)/views.tcl CORNERS=$* VIEW_CORNER=$* VIEWS_DIR=$(BUILD)/views,$@,views_$*)
 
 # Pictures of the placed and the routed layout
 $(ROOT_DIR)/runs/placed.png: $(STAGE_DIR)/placed.odb $(IMAGE_TCL)

@@ -19,11 +19,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pdngen then loops or stops on channel repair (PDN-0178, PDN-0179). Each strap
 # is therefore centred between two rails: the offset is 5.5 rows of 3.78 um, and
 # the pitch and the VDD to VSS distance are whole rows. At 2.0 um a strap keeps
-# 0.58 um from the TopVia1 pads of the rails beside it.
+# 0.58 um from the TopVia1 pads of the rails beside it. The straps stop at the
+# core's edge, so that the block's supply pins stay on TopMetal1 alone.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 151.20 -spacing 73.60 -offset 20.79 \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 151.20 -spacing 73.60 -offset 20.79
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 100.0 -spacing 45.0 -offset 25.0 \
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
