@@ -66,6 +66,11 @@ puts "clock tree: [dict size $buffers] buffers, [llength $leaves] at the leaves,
 # Port budgets now count from the mean clock arrival at the registers, which
 # leaves out the SRAMs.
 set ::clock_tree_built 1
+# Sourcing the SDC again adds to what is loaded. An exception from cfg_rst_n
+# that named its synchronizer's flop lost that -to in the floorplan's SDC,
+# written after scan replacement had made new flop objects, and then held every
+# path from the pin, so exceptions from cfg_rst_n go first.
+unset_path_exceptions -setup -hold -from [get_ports cfg_rst_n]
 source $::env(TYNE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)

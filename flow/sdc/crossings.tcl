@@ -19,9 +19,9 @@ if {$tyne_mode eq "func"} {
   # The synchronizers resolve the reset edge, so hold from the reset pins is void.
   set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 } elseif {$tyne_mode eq "flow"} {
-  # The same bounds into the two synchronizers' first stages. cfg_rst_n keeps
-  # its clocked budget through the test bypass for the scan modes.
+  # The same bound for rst_n. cfg_rst_n keeps the clocked budget that the scan
+  # modes give it through the test bypass, which also covers the short wire
+  # into its synchronizer.
   set_max_delay 7.27 -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
-  set_max_delay 7.27 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells u_cfg_reset.stage1_q*]
 }
