@@ -1,0 +1,308 @@
+#!/usr/bin/env python3
+"""Picture of the placed cells of tyne_mpa coloured by unit, from a DEF."""
+
+import argparse
+import re
+import struct
+import sys
+import zlib
+from collections import Counter
+from pathlib import Path
+
+import klayout.db as kdb
+import klayout.lay as klay
+
+# Units by the first level of the instance name, drawn in this order
+UNITS = [
+    ("other", "other", "#c8c8c8"),
+    ("u_station1", "station 1", "#1f5fa8"),
+    ("u_station2", "station 2", "#4fa3e0"),
+    ("u_station3", "station 3", "#9cc9ef"),
+    ("u_former", "former", "#8e5bc4"),
+    ("u_lane0", "lane 0", "#2a9a3a"),
+    ("u_lane1", "lane 1", "#8fd67e"),
+    ("u_lane2", "lane 2", "#b8b82a"),
+    ("u_overlap", "overlap", "#d62728"),
+    ("u_regs", "regs", "#ff8c1a"),
+    ("u_cfg_port", "cfg port", "#e377c2"),
+    ("clock", "clock tree", "#5a3a22"),
+]
+UNIT_NAMES = {key: text for key, text, _ in UNITS}
+CLOCK_NAMES = re.compile(r"(clkbuf_|clkload|clock_balance_|clock_slew_|sram_clkbuf_|delaybuf_|eco\d+_clkbuf)")
+UNNAMED = re.compile(r"_\d+_|(fanout|hold|wire|input|output|rebuffer|load_slew|split|clone|max_length|max_cap)\d+")
+PHYSICAL_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
+SRAM_COLOUR = "#f2f2f2"
+PIN_COLOUR = "#000000"
+TEXT_COLOUR = "#202020"
+
+# Label spreading
+# The netlist is flattened in synthesis, so most logic cells have names such as
+# _12345_ and only registers, ties and clock gates keep their unit, as do none of
+# the buffers that repair adds. Such a cell takes the unit of most of its
+# neighbours on nets of at most MAX_FANOUT pins, in rounds. The fanout bound keeps
+# resets, scan enables and clocks from tying units together.
+MAX_FANOUT = 16
+ROUNDS = 30
+
+
+def read_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+def read_def(path):
+    design = {"components": [], "pins": [], "nets": []}
+    section = None
+    entry = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if section is None:
+                if text.startswith("UNITS DISTANCE MICRONS"):
+                    design["dbu"] = int(text.split()[3])
+                elif text.startswith("DIEAREA"):
+                    design["die"] = [int(value) for value in re.findall(r"-?\d+", text)][:4]
+                elif re.match(r"(COMPONENTS|PINS|NETS) ", text):
+                    section = text.split()[0]
+                continue
+            if text == "END " + section:
+                section = None
+                continue
+
+            # A net's members come before its first option
+            if section == "NETS":
+                if text.startswith("- "):
+                    entry = text
+                elif entry is None:
+                    continue
+                else:
+                    entry += " " + text
+                if "+" in entry or entry.endswith(";"):
+                    body = re.split(r"\s\+\s|;", entry)[0]
+                    members = [m for m in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", body) if m != "PIN"]
+                    design["nets"].append((entry.split()[1], members))
+                    entry = None
+                continue
+
+            entry = text if text.startswith("- ") else (entry or "") + " " + text
+            if text.endswith(";"):
+                parse_entry(section, entry, design)
+                entry = None
+    return design
+
+
+def parse_entry(section, entry, design):
+    words = entry.split()
+    place = re.search(r"\+ (?:PLACED|FIXED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
+    if section == "COMPONENTS" and place:
+        design["components"].append(
+            (words[1], words[2], int(place.group(1)), int(place.group(2)), place.group(3)))
+    elif section == "PINS" and place and "USE SIGNAL" in entry:
+        design["pins"].append((words[1], int(place.group(1)), int(place.group(2))))
+
+
+def unit_of(name):
+    if CLOCK_NAMES.match(name):
+        return "clock"
+    if UNNAMED.fullmatch(name):
+        return None
+    first = name.split(".", 1)[0]
+    return first if first.startswith("u_") and first in UNIT_NAMES else "other"
+
+
+def spread_units(labels, nets):
+    labels = dict(labels)
+    neighbours = {}
+    for _, members in nets:
+        if len(members) > MAX_FANOUT:
+            continue
+        for member in members:
+            neighbours.setdefault(member, []).extend(other for other in members if other != member)
+
+    for _ in range(ROUNDS):
+        found = {}
+        for name, label in labels.items():
+            if label is not None:
+                continue
+            votes = Counter(labels.get(other) for other in neighbours.get(name, ()))
+            for ignored in (None, "clock", "other"):
+                votes.pop(ignored, None)
+            if votes:
+                found[name] = votes.most_common(1)[0][0]
+        if not found:
+            break
+        labels.update(found)
+
+    return {name: label or "other" for name, label in labels.items()}
+
+
+def footprint(x, y, orient, size, dbu):
+    width, height = (round(value * dbu) for value in size)
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return kdb.Box(x, y, x + width, y + height)
+
+
+def frame(box, width):
+    corners = [box.p1, kdb.Point(box.left, box.top), box.p2, kdb.Point(box.right, box.bottom), box.p1]
+    return kdb.Path(corners, width)
+
+
+def add_text(shapes, generator, text, x, y, height_um, dbu):
+    region = generator.text(text.upper(), 1.0 / dbu, height_um)
+    shapes.insert(region.moved(x, y))
+
+
+# tEXt chunks right after the header chunk
+def add_png_text(path, pairs):
+    data = Path(path).read_bytes()
+    chunks = b""
+    for key, value in pairs:
+        body = key.encode("latin-1") + b"\0" + value.encode("latin-1")
+        chunks += struct.pack(">I", len(body)) + b"tEXt" + body
+        chunks += struct.pack(">I", zlib.crc32(b"tEXt" + body) & 0xFFFFFFFF)
+    header_end = 8 + 25
+    Path(path).write_bytes(data[:header_end] + chunks + data[header_end:])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png_file")
+    parser.add_argument("--lef", action="append", required=True, help="LEF with the cell sizes, repeated")
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    design = read_def(args.def_file)
+    if "die" not in design or not design["components"]:
+        sys.exit(f"unit_picture: no die area or components in {args.def_file}")
+    dbu = design["dbu"]
+
+    # Cells and their units
+    cells = []
+    srams = []
+    missing = set()
+    for name, master, x, y, orient in design["components"]:
+        if PHYSICAL_MASTERS.match(master):
+            continue
+        if master not in sizes:
+            missing.add(master)
+            continue
+        box = footprint(x, y, orient, sizes[master], dbu)
+        if master.startswith("RM_IHPSG13"):
+            srams.append((name, box))
+        else:
+            cells.append((name, box))
+    if missing:
+        sys.exit(f"unit_picture: no size for {', '.join(sorted(missing))}; add its LEF")
+
+    labels = {name: unit_of(name) for name, _ in cells}
+    unnamed = sum(label is None for label in labels.values())
+    units = spread_units(labels, design["nets"])
+    counts = Counter(units.values())
+
+    # Layout
+    layout = kdb.Layout()
+    layout.dbu = 1.0 / dbu
+    top = layout.create_cell("units")
+    layers = {key: layout.layer(index + 1, 0) for index, (key, _, _) in enumerate(UNITS)}
+    sram_layer = layout.layer(100, 0)
+    pin_layer = layout.layer(101, 0)
+    text_layer = layout.layer(102, 0)
+    outline_layer = layout.layer(103, 0)
+
+    for name, box in cells:
+        top.shapes(layers[units[name]]).insert(box)
+
+    generator = kdb.TextGenerator.default_generator()
+    for name, box in srams:
+        top.shapes(sram_layer).insert(box)
+        label = UNIT_NAMES.get(name.split(".", 1)[0], "")
+        add_text(top.shapes(text_layer), generator, label + " SRAM",
+                 box.left + round(12 * dbu), box.center().y - round(12 * dbu), 24.0, dbu)
+
+    half = round(4 * dbu)
+    for _, x, y in design["pins"]:
+        top.shapes(pin_layer).insert(kdb.Box(x - half, y - half, x + half, y + half))
+
+    x0, y0, x1, y1 = design["die"]
+    die = kdb.Box(x0, y0, x1, y1)
+    top.shapes(outline_layer).insert(frame(die, round(2 * dbu)))
+
+    # Legend under the die, four columns
+    entries = [(key, text, colour) for key, text, colour in UNITS[1:]] + [UNITS[0]]
+    entries += [("sram", "SRAM", SRAM_COLOUR), ("pin", "signal pins", PIN_COLOUR)]
+    columns = 4
+    column_width = die.width() // columns
+    row_height = round(56 * dbu)
+    swatch = round(36 * dbu)
+    legend_top = y0 - round(40 * dbu)
+    for index, (key, text, _) in enumerate(entries):
+        column, row = index % columns, index // columns
+        x = x0 + column * column_width
+        y = legend_top - (row + 1) * row_height
+        square = kdb.Box(x, y, x + swatch, y + swatch)
+        layer = layers.get(key, sram_layer if key == "sram" else pin_layer)
+        top.shapes(layer).insert(square)
+        if key == "sram":
+            top.shapes(outline_layer).insert(frame(square, round(1.5 * dbu)))
+        add_text(top.shapes(text_layer), generator, text, x + swatch + round(14 * dbu), y + round(4 * dbu), 28.0, dbu)
+    rows = (len(entries) + columns - 1) // columns
+    legend_bottom = legend_top - rows * row_height - round(20 * dbu)
+
+    # Scale bar
+    bar = round(200 * dbu)
+    bar_y = legend_bottom - round(10 * dbu)
+    top.shapes(pin_layer).insert(kdb.Box(x0, bar_y, x0 + bar, bar_y + round(8 * dbu)))
+    add_text(top.shapes(text_layer), generator, "200 um", x0 + bar + round(14 * dbu), bar_y - round(10 * dbu), 28.0, dbu)
+
+    # Rendering
+    view = klay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("grid-show-ruler", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    styles = [(layers[key], colour, colour) for key, _, colour in UNITS]
+    styles += [(sram_layer, SRAM_COLOUR, "#404040"), (pin_layer, PIN_COLOUR, PIN_COLOUR),
+               (text_layer, TEXT_COLOUR, TEXT_COLOUR), (outline_layer, "#404040", "#404040")]
+    for layer, fill, border in styles:
+        node = klay.LayerPropertiesNode()
+        info = layout.get_info(layer)
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color = int(fill[1:], 16)
+        node.frame_color = int(border[1:], 16)
+        node.dither_pattern = 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+
+    area = die + kdb.Box(x0, bar_y - round(30 * dbu), x1, y1)
+    area = area.enlarged(round(25 * dbu), round(25 * dbu))
+    height = round(args.width * area.height() / area.width())
+    view.max_hier()
+    view.save_image_with_options(args.png_file, args.width, height, 0, 2, 0,
+                                 kdb.DBox(area.left / dbu, area.bottom / dbu, area.right / dbu, area.top / dbu), False)
+    add_png_text(args.png_file, [
+        ("Title", f"tyne_mpa cells by unit, from {Path(args.def_file).name}"),
+        ("Software", "scripts/unit_picture.py (make unit_picture)"),
+    ])
+
+    left = sum(labels[name] is None and units[name] == "other" for name in labels)
+    print(f"unit_picture: {len(cells)} cells, {unnamed} named by no unit, of which {unnamed - left} take their "
+          f"neighbours' unit; {len(srams)} SRAMs, {len(design['pins'])} pins; {args.png_file}")
+    for key, text, _ in UNITS:
+        print(f"  {text:32s} {counts[key]:6d}")
+
+
+if __name__ == "__main__":
+    main()
