@@ -1,25 +1,103 @@
 Integration notes
 =================
 
-The chip holds two instances of ``tyne_mpa``, one per trigger sector. This
-page lists what the chip must provide around them. The block's behaviour
-is in :doc:`plan` and its ports and registers in :doc:`interface`.
+The chip holds two instances of ``tyne_mpa``, one per trigger sector, both
+on one ``clk``. Each takes its three station links on the west edge and
+sends its candidates from the east edge, and the two exchange one overlap
+record a cycle across their north edges. This page gives what the chip must
+provide around them. The behaviour is in :doc:`plan`, and the ports,
+registers and protocols are in :doc:`interface`.
 
-Clocks and resets
------------------
+The rules and budgets in the text come from the plan and the flow scripts,
+so they hold for any rebuild of the layout. Figures measured on a layout
+(clock arrivals, drop, pin positions, chain lengths and the port timing of
+the views) are all in the table of the last section,
+`Layout figures of run full-2`_, and each names the report it comes from.
 
-Both instances run on the same ``clk`` (7.27 ns). ``cfg_clk`` (25 ns) is
-asynchronous to it and may be shared. Both clocks must run while either
-reset is asserted, because both resets are synchronized on assertion as
-well as on release. ``rst_n`` must stay low for at least 32 ``clk`` cycles
-and ``cfg_rst_n`` for at least 10 ``cfg_clk`` cycles. ``scan_en`` and
-``test_mode`` are 0 in functional use.
+Placement
+---------
 
-Station links
--------------
+The block is 1825.92 x 1217.16 um, fixed since RTL freeze. We place the two
+instances one above the other with their north edges facing each other
+across a channel in the middle of the die. The lower instance is placed as
+drawn (R0, DEF orientation ``N``) and the upper one mirrored about its
+horizontal axis (MX, DEF orientation ``FS``). Both then keep their station
+pins on the west edge and their candidate pins on the east edge, towards
+the sorter, and the mirror keeps every x coordinate, so the supply straps
+of the two instances line up.
 
-The slot rules of the triplet former hold only if the station links keep
-three bounds, stated in :doc:`plan` (Link requirements):
+The overlap pins sit on the north edge of the centre column
+(``flow/pins.tcl``), ``ovl_in_*`` in its western half and ``ovl_out_*`` in
+its eastern half. Across the channel, each ``ovl_out_*`` group therefore
+faces the other instance's ``ovl_in_*`` group a few hundred micrometres to
+the west, and the two record paths cross each other once in the channel.
+The pin positions of the current layout are in the table.
+
+The LEF that ``make views`` writes declares no ``SYMMETRY``. A placer that
+honours that allows R0 only, so the upper instance is placed by the chip's
+floorplan script as a fixed instance in ``FS``.
+
+Overlap exchange
+----------------
+
+``ovl_out_valid`` and ``ovl_out_data`` of one instance drive
+``ovl_in_valid`` and ``ovl_in_data`` of the other, with one ``clk`` cycle
+from register to register, through whatever repeated wire and merge logic
+the chip puts between them. Exactly one instance must have ``CTRL.sector``
+at 1, and both must be given the same ``OVERLAP`` value (:doc:`interface`,
+Overlap exchange between the two instances).
+
+The block's constraints leave 4.7 ns of the 7.27 ns period outside the
+block at each overlap pin (``flow/sdc/interfaces.tcl``), counted from the
+mean clock arrival at the block's registers, and hold back 0.22 ns of setup
+uncertainty (``flow/sdc/clocks.tcl``). Each instance keeps
+7.27 - 0.22 - 4.7 = 2.35 ns for its own part, from its clock to the
+``ovl_out_*`` pin when it sends, and from the ``ovl_in_*`` pin to its
+register with setup when it receives. Note that
+the 4.7 ns at a pin is the whole path outside that instance, so it holds
+the other instance's 2.35 ns as well as the chip's part. The chip's wire
+and merge logic get the rest, 4.7 - 2.35 = 2.35 ns from pin to pin, in
+each direction, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the record path
+     - budget
+   * - sending instance, mean clock arrival to ``ovl_out_*`` pin
+     - 2.35 ns
+   * - chip, ``ovl_out_*`` pin to the other instance's ``ovl_in_*`` pin
+     - 2.35 ns
+   * - receiving instance, ``ovl_in_*`` pin to register, with setup
+     - 2.35 ns
+   * - setup uncertainty of the path
+     - 0.22 ns
+   * - period
+     - 7.27 ns
+
+The split assumes that both ``clk`` pins see the edge at the same time.
+Both instances are copies of one layout, so their insertion delays are
+equal, and any skew that the chip's tree leaves between the two ``clk``
+pins comes out of the chip's 2.35 ns. The minimum delays are 0 at both
+pins, so with the two ``clk`` pins in step the path needs no minimum delay
+outside the blocks. Skew between them must be covered by the wire's own
+minimum delay.
+
+The hand-off Liberty views give the timing of the actual layout. In
+``full-2`` they leave the chip 4.09 ns for the record path at the slow
+corner and 0.61 ns of hold margin at the fast corner (table). The chip's
+part is designed to the 2.35 ns budget, since every layout that passes
+sign-off keeps its own parts within theirs, and the chip is then timed with
+the views.
+
+Station links and candidates
+----------------------------
+
+The station inputs are registered at the pins and have 3.3 ns of input
+delay, and the candidates come from registers at the pins with 3.6 ns of
+output delay, both counted from the mean ``clk`` arrival in the block. The
+slot rules of the triplet former hold only if the station links keep three
+bounds (:doc:`plan`, Link requirements):
 
 .. list-table::
    :header-rows: 1
@@ -35,45 +113,313 @@ three bounds, stated in :doc:`plan` (Link requirements):
      - at most 4 cycles apart
 
 A link that breaks them loses pairings or ghost cancellations, in the way
-that the model shows, but never corrupts other crossings.
+that the model shows, but never corrupts other crossings. The third bound
+is the window of the ghost cancellation (:doc:`plan`, Ghost cancellation)
+and concerns the links of both sectors together.
 
-Overlap exchange
-----------------
+Clocks
+------
 
-``ovl_out_valid`` and ``ovl_out_data`` of one instance drive
-``ovl_in_valid`` and ``ovl_in_data`` of the other, with one ``clk`` cycle
-from flop to flop. The block uses 4.7 ns of output delay and 4.7 ns of
-input delay at its pins, which leaves the repeated wire and merge logic
-between the instances less than one period. Exactly one instance must have
-``CTRL.sector`` at 1, and both must be given the same ``OVERLAP`` value.
+Both instances run on the same ``clk`` (7.27 ns). ``cfg_clk`` (25 ns) is
+asynchronous to it and may be shared between the instances. Both clocks
+must run while either reset is asserted, because both resets are
+synchronized on assertion as well as on release.
 
-Candidates and register port
-----------------------------
+Every port budget of the block counts from the mean arrival of its clock at
+the block's registers, which lies one insertion delay after the clock pin.
+The chip's tree balances to it: the edge must reach the block's ``clk`` pin
+earlier than the chip's registers at the other end of the station and
+candidate links by the ``clk`` insertion delay of the table, and likewise
+for ``cfg_clk`` and the register port. In a tree builder this is the
+block's clock pin given its insertion delay as a sink delay. The table's
+figures were measured with a ``sg13g2_buf_4`` driving each clock pin, as in
+``flow/sdc/environment.tcl``, and a stronger driver gives a little less.
+The Liberty views already hold the insertion delay in their arcs, so the
+chip's own timing with them needs no latency for the block.
 
-``cand_valid`` and ``cand_data`` come from flops at the east pins (3.6 ns
-output delay). The register port is a four-phase handshake on ``cfg_clk``
-with 10 ns of input and output delay. A master should treat a missing
-acknowledge after 64 ``cfg_clk`` cycles as a fault. The SRAMs can be
-loaded only while ``CTRL.run`` is 0 and the pipeline is idle.
+The six SRAMs are clocked early on purpose (:doc:`plan`, Clock tree). Each
+has a buffer of its own (``sram_clkbuf_*``) taken from a tree buffer ahead
+of the mean register arrival, so that the read access fits the cycle. The
+SRAM clock pins are inside the block and need nothing from the chip. The
+table gives their arrivals beside those of the registers, so that the gap
+is not mistaken for skew.
+
+Resets and start-up
+-------------------
+
+Each domain has an active-low reset, synchronized in the block. With both
+clocks running, the resets must stay low for at least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_n``
+     - 32 ``clk`` cycles (233 ns)
+   * - ``cfg_rst_n``
+     - 10 ``cfg_clk`` cycles (250 ns)
+
+The two resets need no order. The register-port front end is held in reset
+while either domain is, and leaves it only after both are released
+(:doc:`plan`, Clocks, resets and modes). An instance in reset sends no
+overlap records, and its twin then cancels nothing, so we drive ``rst_n``
+of both instances from one net and release them in the same cycle. A start
+from power-up runs as follows:
+
+1. Run both clocks, and hold ``rst_n`` and ``cfg_rst_n`` low for at least
+   their minimum times. ``scan_en`` and ``test_mode`` are 0.
+2. Release both resets. The core leaves reset three to four ``clk`` edges
+   after ``rst_n`` rises, and ``cfg_ack`` stays 0 until the front end has
+   left reset too. A request that the master raises meanwhile is served
+   afterwards.
+3. With ``CTRL.run`` at 0, load the offset and lookup SRAMs and the
+   ``WEIGHTe``, ``ROAD`` and ``OVERLAP`` registers through the register
+   port, with the same ``OVERLAP`` in both instances, and set
+   ``CTRL.sector`` to 1 in exactly one of them.
+4. Set ``CTRL.run`` to 1 in both instances.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``, given in
+:doc:`interface`, sections Register port protocol, Register map, Ordering
+at shared resources and Window of a register write while running. Its
+ports have 10 ns of input and output delay, counted from the mean
+``cfg_clk`` arrival in the block. A master should treat a missing
+acknowledge after 64 ``cfg_clk`` cycles as a fault, and it can reach an
+SRAM only while ``CTRL.run`` is 0 and the pipeline is idle.
 
 Power
 -----
 
-The supply pins are the vertical TopMetal1 straps, 5.0 um wide at a 100 um
-pitch per net. The chip's TopMetal2 straps must cross them and connect at
-a pitch of 200 um or less along each strap, which is the pitch at which the
-block's static drop was estimated. The static drop limit of 3% per rail is
-shared between the chip's grid and the block's, since their drops add.
-The block draws nothing on TopMetal2, and the chip must keep 5 um between
-TopMetal2 lines wider than 5 um where they run side by side for over 50 um.
+The block's supply pins are vertical TopMetal1 straps, 5.0 um wide at a
+pitch of 100 um per net, with VDD and VSS 50 um apart (``flow/pdn.tcl``).
+They run the full height of the block, from y = 0 to 1217.16 um. There are
+18 of each net, VSS centred at x = 45.16 + 100 k um and VDD at
+x = 95.16 + 100 k um for k = 0 to 17, as the DEF of ``full-2`` has them.
+Below TopMetal1 the block has its own grid (:doc:`plan`, Power grid).
+
+The chip feeds the block where its horizontal TopMetal2 straps cross the
+block's straps, with TopVia2 from each chip strap to the block straps of
+its own net. The crossings must be at most 200 um apart along every block
+strap, as in the drop check of sign-off, which feeds every strap at
+y = 100, 300, 500, 700, 900 and 1100 um, 108 points a rail
+(``signoff/tyne_mpa.toml``, power sources, generated by
+``scripts/power_sources.py``). A finer pitch only lowers the drop. In the
+mirrored instance the same pitch falls at other heights, which the drop
+check has not been run with.
+
+The static drop limit is 3% per rail, from the chip's supply to the
+block's cells. The block's share is the drop inside the block from the
+crossings, which sign-off measures (table), and the chip's grid from its
+supply to the crossings must stay within the rest.
+
+TopMetal2 is free over the whole block, which draws nothing on it. The
+chip's straps there keep the kit's rule TM2.bR: two TopMetal2 lines keep
+5 um apart where one of them is wider than 5 um and they run side by side
+for over 50 um.
+
+Keep-outs
+---------
+
+- Metal1 to Metal5 are the block's own inside its outline. The LEF covers
+  them with obstructions over the whole outline, and the chip routes
+  nothing there.
+- TopMetal1 inside the outline holds only the supply straps. The LEF has no
+  obstruction on it, so that the chip's TopVia2 can land on the straps, and
+  the chip's signal routes must therefore be kept off TopMetal1 over the
+  block.
+- TopMetal2 is the chip's, under rule TM2.bR.
+- No placement halo is needed around the block for wells, because its rows
+  stop 20.16 um inside the west and east edges and 18.90 um inside the
+  north and south edges (:doc:`plan`, Outline). The signal pins lie on the
+  outline, on Metal2 at the north and south edges and Metal3 at the west
+  and east edges, and are reached from outside it.
+
+SRAM test and delay pins
+------------------------
+
+The wrappers tie the test and delay inputs of all six SRAMs inside the
+block, through tie cells, so none of them reaches a pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - tied to
+   * - ``A_DLY``
+     - 1
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+
+The chip therefore has no BIST access to the SRAMs. They can be tested
+through the register port, by writing and reading back every word while the
+datapath is stopped. Scan covers the request and capture registers around
+them.
 
 Test
 ----
 
-There are nine scan chains: ``scan_in[k]`` to ``scan_out[k]``, chains 0 to
-7 on ``clk`` and chain 8 on ``cfg_clk``. Shift runs both clocks at 40 ns
-with ``scan_en``, ``test_mode`` and ``rst_n`` at 1. In capture mode (``scan_en`` 0,
-``test_mode`` 1) the resets come straight from their pins, past the
-synchronizers, and must be held steady around each capture edge. At-speed
-capture needs ``rst_n`` high, since the block's capture-mode timing holds
-it there; patterns that pulse a reset must stop or slow the clocks for it.
+There are nine scan chains, ``scan_in[k]`` to ``scan_out[k]``, all of whose
+pins are on the south edge. Chains 0 to 7 shift on ``clk`` and chain 8 on
+``cfg_clk``, so no chain mixes clocks. The chains are stitched by location
+after placement, so their lengths change with the layout and are in the
+table. ``test_mode`` is 1 for the whole of a test and bypasses the reset
+synchronizers, so the resets act straight from their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - resets
+   * - shift
+     - 1
+     - 1
+     - both 40 ns
+     - held high
+   * - capture
+     - 0
+     - 1
+     - 7.27 ns and 25 ns
+     - ``rst_n`` held high
+
+In shift, ``scan_en`` drives the test enable of every clock gate, so every
+register shifts, and every port is timed with a quarter of the 40 ns cycle
+(10 ns) outside the block. Each chain shifts on its own clock alone and
+holds while only the other clock runs (own check ``scan_shift``).
+At-speed capture needs ``rst_n`` high, because the block's capture timing
+holds it there. Patterns that pulse a reset do so with the clocks stopped
+or slow, holding each reset steady around the edges of its clock. Every
+mode's constraints hold ``scan_en`` and ``test_mode`` constant, so no
+change of either is timed, and the tester changes them only while both
+clocks are stopped.
+
+Hand-off views
+--------------
+
+``make views`` (``flow/views.mk``) builds the views from the final database
+into ``build/views`` and then checks them against the layout. The LEF, the
+Liberty files and the stand-alone SDCs are kept under ``views/``, and
+sign-off's ``rebuilt`` check compares them with a fresh build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``tyne_mpa.gds``
+     - a copy of the final GDS
+   * - abstract, signal pins, obstructions on Metal1 to Metal5, supply
+       pins on TopMetal1
+     - ``tyne_mpa.lef``
+     - ``flow/views/physical.tcl``
+   * - netlist for simulation and timing, and for LVS (with the physical
+       cells and supplies)
+     - ``tyne_mpa.v``, ``tyne_mpa_lvs.v``
+     - ``flow/views/physical.tcl``
+   * - Liberty, slow, typical and fast
+     - ``tyne_mpa_slow.lib``, ``tyne_mpa_typ.lib``, ``tyne_mpa_fast.lib``
+     - ``flow/views/liberty.tcl``, an openroad session per corner, with
+       ``flow/sdc/views.sdc`` (no port drivers or loads)
+   * - parasitics by corner
+     - ``tyne_mpa_slow.spef``, ``tyne_mpa_typ.spef``, ``tyne_mpa_fast.spef``
+     - ``flow/extract.tcl``, ``flow/views/extract_typ.tcl``
+   * - constraints of each mode, standing alone
+     - ``tyne_mpa_func.sdc``, ``tyne_mpa_shift.sdc``,
+       ``tyne_mpa_capture.sdc``
+     - ``flow/views/flatten_sdc.tcl``
+
+The Liberty views are of the functional mode. ``scan_en`` and ``test_mode``
+have no arcs there, so the chip times test modes flat, with the netlist,
+the SPEF and the mode's stand-alone SDC. Each stand-alone SDC writes the
+block's port budgets as plain delays by corner. The checks that end
+``make views`` (``view_pins``, ``view_timing`` and ``view_sdc``) and their
+results on ``full-2`` are in the run record *Hand-off views of full-2*.
+A copy of a database can be given by name, for example
+``make views VIEWS_ODB=DIR/6_final.odb VIEWS_GDS=DIR/6_final.gds
+VIEWS_SPEF_DIR=DIR VIEWS_DIR=OUT``.
+
+Layout figures of run full-2
+----------------------------
+
+Run ``full-2`` is the GDS of ``eco-4``, rebuilt from synthesis by the flow
+of commit ``8163f02``, with its sign-off run and own checks (run record
+*Second whole sign-off run*) and its hand-off views (run record *Hand-off
+views of full-2*). When the layout is rebuilt, this table is replaced as a
+whole with the new run's figures from the same sources. Corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-2
+     - source
+   * - ``clk`` insertion delay, mean of the 5,055 register clock pins,
+       slow / typical / fast
+     - 2.952 / 1.896 / 1.311 ns
+     - sign-off ``clocks``
+   * - ``cfg_clk`` insertion delay, mean of the 93 register clock pins,
+       slow / typical / fast
+     - 0.821 / 0.526 / 0.356 ns
+     - sign-off ``clocks``
+   * - ``clk`` register clock pins with the 5% late derate, earliest /
+       mean / latest
+     - slow 2.662 / 3.100 / 4.188 ns, typical 1.756 / 1.991 / 2.759 ns,
+       fast 1.233 / 1.377 / 1.949 ns
+     - own check ``clock_tree``
+   * - SRAM clock pins with the 5% late derate, earliest to latest
+     - slow 2.264 to 2.987 ns, typical 1.438 to 1.956 ns, fast 0.993 to
+       1.372 ns
+     - own check ``clock_tree``
+   * - port registers off the mean ``clk`` arrival, at most (0.5 ns
+       allowed, pending)
+     - 0.99 / 0.72 / 0.55 ns (``u_regs.read_data_hold``)
+     - sign-off ``clocks``
+   * - ``clk`` to ``ovl_out_*`` at 1 fF, latest / earliest, slow /
+       typical / fast
+     - 4.382 / 3.267, 2.750 / 2.080, 1.864 / 1.430 ns
+     - Liberty views of full-2 (``views/``)
+   * - ``ovl_in_*`` setup and hold, worst, slow / typical / fast
+     - setup -1.200, -0.805, -0.599 ns, hold 1.778, 1.160, 0.819 ns
+     - Liberty views of full-2
+   * - room for the chip's record path (7.27 ns less the latest clock to
+       output and the worst setup) and hold margin (earliest clock to
+       output less the worst hold), slow / typical / fast
+     - 4.09 / 5.32 / 6.01 ns, hold 1.49 / 0.92 / 0.61 ns
+     - Liberty views of full-2
+   * - overlap pins, north edge, Metal2
+     - ``ovl_in_*`` x = 616.32 to 638.40 um, ``ovl_out_*`` x = 948.48 to
+       970.56 um, about 330 um apart
+     - LEF of full-2 (``views/tyne_mpa.lef``)
+   * - clock, reset and register port pins, south edge, Metal2
+     - ``clk`` x = 898.56 um, ``rst_n`` 927.36 um, ``cfg_*`` 812.16 to
+       892.80 um; every other pin in the LEF
+     - LEF of full-2
+   * - static drop, typical corner, 114.0 mW, 108 feed points a rail
+     - VDD 2.44 mV (0.20%) at (1337.04, 559.95) um, VSS 1.45 mV (0.12%)
+       at (1575.12, 547.71) um
+     - sign-off ``ir``
+   * - left for the chip's grid of the 3% (36 mV at 1.20 V)
+     - VDD 33.6 mV (2.80%), VSS 34.6 mV (2.88%)
+     - from sign-off ``ir``
+   * - TopMetal2 shapes in the GDS
+     - 0, and 0 wide-line spacing violations
+     - own check ``no_topmetal2``
+   * - scan chain lengths
+     - chain 0 631 flops, chains 1 to 7 632 flops each, chain 8
+       (``cfg_clk``) 93 flops, 5,148 in all
+     - ``scan_chains.txt`` of full-2 (``flow/scan_stitch.tcl``), own
+       check ``scan_shift``
+   * - shift of the longest chain
+     - 632 cycles, 25.28 us at 40 ns
+     - from the chain lengths
