@@ -10,6 +10,7 @@ CONFIG := signoff/tyne_mpa.toml
 include flow/flow.mk
 include scripts/own_checks.mk
 include flow/views.mk
+include flow/picture.mk
 
 .PHONY: model-test cases bench function early ci signoff
 
