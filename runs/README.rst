@@ -256,6 +256,33 @@ SRAMs in the core, from ``report_design_area``.
      - 0
      - not measured
      - :doc:`eco_second`
+   * - place-10
+     - placement, repaired and legal
+     - -4.414
+     - -170.86
+     - -0.443 / -0.209
+     - 12.6% of tiles (placer)
+     - not routed
+     - 1,014,638, 48%
+     - :doc:`clock_tree_rebuilt`
+   * - cts-5
+     - clock tree, split gates, slew buffers, balance, repaired
+     - -0.007
+     - -0.01
+     - 0.113 / 0.034
+     - not routed
+     - not routed
+     - 1,109,297, 53%
+     - :doc:`clock_tree_rebuilt`
+   * - grt-5
+     - global route, repaired, antennas
+     - -0.010
+     - -0.01
+     - 0.153 / 0.010
+     - 0
+     - not routed
+     - 1,123,728, 53%
+     - :doc:`clock_tree_rebuilt`
 
 From ``place-9`` on, the stage scripts scale the wire capacitance by corner
 (``flow/rc.tcl``), so these rows are not comparable with the ones above them.
@@ -266,6 +293,20 @@ from synthesis to the GDS (``place-9`` to ``eco-4``) took 107 min 24 s:
 synthesis 1 min 21 s, floorplan 16 s, placement 7 min 20 s, clock tree
 1 min 28 s, global route 10 min 27 s, detailed route with fill 54 min 01 s,
 ECO 30 min 07 s and GDS 2 min 24 s.
+
+``place-10`` to ``grt-5`` are the third rebuild, from synthesis at commit
+``c01bb0a`` (the grid with Metal5 straps over the cells, the flow constraints
+that time only sign-off's reset paths, long nets buffered at placement). Its
+placement repair saw a bound of 7.27 ns on every path from ``cfg_rst_n``,
+hence -4.414 ns: the floorplan's SDC, written after scan replacement had made
+new flop objects, had lost the ``-to`` of the bound into ``cfg_rst_n``'s
+synchronizer. Commit ``af35617`` dropped that bound from the flow mode
+(``cfg_rst_n`` keeps its clocked budget) and resets any exception from the
+pin before the tree step reads the SDC again. The synthesized, floorplanned
+and placed databases were kept, since the change touched only that one
+exception, and ``cts-5`` on was rebuilt. Stage times: synthesis 1 min 08 s,
+floorplan 17 s, placement 9 min 31 s, clock tree 2 min 37 s, global route
+13 min 47 s.
 
 ``place-7`` took 7 min 39 s from a clean build: synthesis 1 min 17 s, floorplan
 19 s and placement 6 min 03 s. ``cts-2`` took 1 min 40 s and ``grt-2`` 8 min 21 s,

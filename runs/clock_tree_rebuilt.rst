@@ -1,0 +1,165 @@
+Clock tree from the floorplan
+=============================
+
+In ``full-2`` the clock tree was the weakest part of the layout: insertion
+2.95 ns at the slow corner, a register arrival spread of 0.79 ns, leaf and
+trunk nets routed round lane 2's SRAM, and the gated ``u_regs.read_clk``
+subtree about 1 ns later than the mean, which failed sign-off's port skew.
+The tree builder had run with its defaults and a cluster size of 8.
+
+What the tree builder did
+-------------------------
+
+A clock path to ``u_regs.read_data_hold[12]`` at the slow corner on the
+placement estimate of ``cts-4`` shows the cause. Below eight levels of the
+H-tree come ten of the tree builder's delay buffers, four above a leaf
+buffer and four below it, before the clock gate::
+
+   clkbuf_3_7_1_clk/X (sg13g2_buf_16)          4.957
+   wire9971/X (sg13g2_buf_16)                  5.093
+   delaybuf_15_clk/X ... delaybuf_18_clk/X     5.709
+   delaybuf_13_clk/X, delaybuf_14_clk/X        6.075
+   clkbuf_leaf_29_clk/X                        6.199
+   delaybuf_10_clk/X ... delaybuf_9_clk/X      6.689
+   u_regs.u_read_gate.u_cell/GCLK              6.866
+
+The 185 clock gates were sinks of one H-tree, clustered in fours with a
+diameter that the tree builder chose itself (``CTS-0029 ... maximum cluster
+diameter of 1569.0 um``), and it then padded the gate branches to match the
+subtrees below them. Some gates' registers lie on both sides of the lane
+SRAM stack (lane 2's stage gates 12 to 16 and the former's lane operands),
+so their subtrees ran round it. The worst gate sat 655 um from the centre
+of its registers.
+
+Trials
+------
+
+Each trial built the tree on the ``place-9`` database with the slow corner
+and the placement estimate, outside the flow, and read the rising arrival
+at every register clock pin (``func`` mode). Spread is the latest register
+less the earliest; tree slew the worst clock-tree input pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - arrival (ns)
+     - spread (ns)
+     - tree slew (ns)
+   * - ``v0``
+     - flow settings of ``cts-4``
+     - 2.727 to 3.501
+     - 0.774
+     - 0.465
+   * - ``v1``
+     - ``-no_insertion_delay``
+     - 1.514 to 2.921
+     - 1.407
+     - 0.448
+   * - ``v2``
+     - ``-balance_levels``
+     - 2.727 to 3.501
+     - 0.774
+     - 0.465
+   * - ``v3``
+     - clusters 60 um, gate clusters of 8 within 200 um
+     - 2.372 to 2.927
+     - 0.555
+     - 0.566
+   * - ``v5``
+     - ``v3`` with ``set_max_transition -clock_path 0.20``
+     - as ``v3``
+     - 0.555
+     - 0.566
+   * - ``v6``
+     - clusters 40 um, gate clusters within 100 um
+     - 2.571 to 3.041
+     - 0.470
+     - 0.448
+   * - ``v7``
+     - ``v3`` with buffers every 60 um
+     - 2.437 to 2.992
+     - 0.555
+     - 0.566
+   * - ``v8``
+     - ``v3`` with every gate moved to its registers' centre
+     - as ``v3``
+     - 0.555
+     - 0.566
+   * - ``v9``
+     - ``v6``, then register groups balanced to 0.25 ns
+     - 2.789 to 3.063
+     - 0.274
+     - 0.448
+   * - ``v13``
+     - ``v6``, then ``repair_clock_nets -max_wire_length 100``
+     - 3.800 to 7.439 (group means)
+     - rejected
+     - not read
+
+The tree builder ignores the SDC's clock slew limit (``v5``), and moving
+the gates before it ran changed nothing (``v8``). Smaller clusters helped
+(``v6``), and balancing the register groups by buffers between a net and
+its registers brought the spread to 0.27 ns (``v9``, 513 buffers).
+``repair_clock_nets`` with a short wire bound strung buffers along every
+long clock wire and doubled the insertion (``v13``).
+
+In ``v6`` the slowest pins were on nets that cross the lane SRAM stack:
+lane 2's stage-12 gate drove registers at y = 247 um from a tree buffer at
+(1023, 553) um, beyond the stack at y = 291 to 533 um (0.34 ns of slew),
+and the ungated registers' tree reached ``u_lane2.cand_valid`` at
+(1616, 254) um from (1288, 644) um.
+
+What the flow does now
+----------------------
+
+``flow/cts_pre.tcl`` splits a clock gate whose registers lie on both sides
+of an SRAM: a copy of the gate takes the registers on the far side and sits
+at their centre (seven gates in ``cts-5``). ``CTS_ARGS`` bounds the
+clusters as in ``v6``. ``flow/cts_post.tcl`` then buffers every clock pin
+over 0.16 ns at the slow corner (``repair_clock_slew`` in
+``flow/clock_balance.tcl``, four passes) and balances the register groups to
+0.25 ns below the 99th percentile of the register arrivals
+(``balance_clock_tree``, four passes). The SDC's limit of 0.20 ns on every
+clock pin is derived in the plan (Clock tree).
+
+From ``build/tyne_mpa/timing_cts.txt`` and the tree log of ``cts-5``::
+
+   clock slew: 11 buffers for pins over 0.160 ns
+   clock slew: 9 buffers for pins over 0.160 ns
+   clock slew: 9 buffers for pins over 0.160 ns
+   clock slew: 9 buffers for pins over 0.160 ns
+   clock balance clk pass 1: groups 1084, mean arrival 2.533 to 3.350 ns, 99th percentile 2.986 ns
+   clock balance clk pass 3: groups 1084, mean arrival 2.736 to 3.350 ns, 99th percentile 2.986 ns
+   clock balance clk: 297 buffers
+   repaired slow setup_wns_ns -0.007 setup_tns_ns -0.01 hold_wns_ns 0.113 hold_tns_ns 0.00
+   repaired fast setup_wns_ns 1.637 setup_tns_ns 0.00 hold_wns_ns 0.034 hold_tns_ns 0.00
+   clk slow registers 5055 latency_mean_ns 2.656 latency_min_ns 2.578 latency_max_ns 3.172 spread_ns 0.594
+
+Read the same way as the trials, 99% of the registers of ``cts-5`` lie
+within 2.65 to 2.95 ns, and 26 registers lie at 3.20 to 3.28 ns. Those 26
+are behind the slew buffers of the nine pins that four passes did not
+mend. Each pass put a buffer halfway to pins across an SRAM, where the
+placement estimate still saw a straight wire, so the buffers stacked up
+without curing the slew. This is the weak point of the tree as built, and
+the routed figures below show what it costs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - insertion, mean (ns, slow)
+     - spread (ns, slow)
+     - clock gates split
+     - balance buffers
+   * - ``cts-4`` (``full-2``)
+     - 3.005
+     - 0.786
+     - 0
+     - 0
+   * - ``cts-5``
+     - 2.656
+     - 0.594 (0.30 for 99% of registers)
+     - 7
+     - 297
