@@ -35,6 +35,7 @@ foreach corner {slow fast} {
 
 # Clock pins over the SDC's 0.20 ns, less a margin for the rerouted wires
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
 set ::clock_slew_limit 0.18
 
 proc misses {} {
@@ -95,6 +96,15 @@ if {!$fix} {
   # Some gated nets have registers on both sides of an SRAM, and the router
   # takes their wires round it.
   set index [repair_clock_slew $::clock_slew_limit sg13g2_buf_8 eco${round}_clkbuf]
+
+  # Port registers more than 0.35 ns after the mean at the slow corner, which
+  # leaves 0.15 ns of sign-off's 0.5 ns for the other corners and the reroute
+  if {[catch {rehang_late_port_registers clk 0.35} moved]} {
+    puts "ECO: late port registers not moved: $moved"
+    puts $summary "round$round late port registers not moved: $moved"
+  } else {
+    puts $summary "round$round late port registers moved $moved"
+  }
 
   # Slew, capacitance and setup, then hold
   # The margins cover the rerouting of the repaired nets, after which a second

@@ -34,7 +34,7 @@ endef
 # Scripts by stage, so that a later stage's change leaves the earlier ones standing
 CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl)
 ROUTE_TCL = $(addprefix $(FLOW_MK_DIR)/,global_route_pre.tcl global_route_post.tcl)
-ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl extract.tcl)
+ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_clock.tcl extract.tcl)
 IMAGE_TCL = $(FLOW_MK_DIR)/image.tcl
 FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL),$(wildcard $(FLOW_MK_DIR)/*.tcl)) \
   $(FLOW_MK_DIR)/config.mk
