@@ -51,17 +51,18 @@ def read_sizes(lef_paths):
         macro = None
         for line in Path(path).read_text(errors="replace").splitlines():
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if len(words) >= 2 and words[0] in ("MACRO", "SITE"):
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
                 sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
     return sizes
 
 
-def read_def(path):
-    design = {"components": [], "pins": [], "nets": []}
+def read_def(path, routed_use=None):
+    design = {"components": [], "pins": [], "nets": [], "routes": {}, "rows": []}
     section = None
     entry = None
+    routed = None
     with open(path) as handle:
         for line in handle:
             text = line.strip()
@@ -70,6 +71,9 @@ def read_def(path):
                     design["dbu"] = int(text.split()[3])
                 elif text.startswith("DIEAREA"):
                     design["die"] = [int(value) for value in re.findall(r"-?\d+", text)][:4]
+                elif text.startswith("ROW "):
+                    words = text.split()
+                    design["rows"].append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[11])))
                 elif re.match(r"(COMPONENTS|PINS|NETS) ", text):
                     section = text.split()[0]
                 continue
@@ -79,6 +83,12 @@ def read_def(path):
 
             # A net's members come before its first option
             if section == "NETS":
+                # Nets of routed_use keep their whole text, wires included
+                if routed:
+                    routed.append(text)
+                    if text.endswith(";"):
+                        routed = None
+                    continue
                 if text.startswith("- "):
                     entry = text
                 elif entry is None:
@@ -89,6 +99,10 @@ def read_def(path):
                     body = re.split(r"\s\+\s|;", entry)[0]
                     members = [m for m in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", body) if m != "PIN"]
                     design["nets"].append((entry.split()[1], members))
+                    if routed_use and "+ USE " + routed_use in entry:
+                        routed = design["routes"].setdefault(entry.split()[1], [entry])
+                        if entry.endswith(";"):
+                            routed = None
                     entry = None
                 continue
 
@@ -173,21 +187,7 @@ def add_png_text(path, pairs):
     Path(path).write_bytes(data[:header_end] + chunks + data[header_end:])
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
-    parser.add_argument("png_file")
-    parser.add_argument("--lef", action="append", required=True, help="LEF with the cell sizes, repeated")
-    parser.add_argument("--width", type=int, default=900)
-    args = parser.parse_args()
-
-    sizes = read_sizes(args.lef)
-    design = read_def(args.def_file)
-    if "die" not in design or not design["components"]:
-        sys.exit(f"unit_picture: no die area or components in {args.def_file}")
-    dbu = design["dbu"]
-
-    # Cells and their units
+def place_cells(design, sizes, program):
     cells = []
     srams = []
     missing = set()
@@ -197,14 +197,99 @@ def main():
         if master not in sizes:
             missing.add(master)
             continue
-        box = footprint(x, y, orient, sizes[master], dbu)
+        box = footprint(x, y, orient, sizes[master], design["dbu"])
         if master.startswith("RM_IHPSG13"):
             srams.append((name, box))
         else:
             cells.append((name, box))
     if missing:
-        sys.exit(f"unit_picture: no size for {', '.join(sorted(missing))}; add its LEF")
+        sys.exit(f"{program}: no size for {', '.join(sorted(missing))}; add its LEF")
+    return cells, srams
 
+
+def draw_srams(top, sram_layer, text_layer, generator, srams, dbu):
+    for name, box in srams:
+        top.shapes(sram_layer).insert(box)
+        label = UNIT_NAMES.get(name.split(".", 1)[0], "")
+        add_text(top.shapes(text_layer), generator, label + " SRAM",
+                 box.left + round(12 * dbu), box.center().y - round(12 * dbu), 24.0, dbu)
+
+
+# Legend and scale bar under the die, returning their bottom edge
+def draw_legend(top, entries, text_layer, outline_layer, bar_layer, generator, die, dbu, columns=4):
+    column_width = die.width() // columns
+    row_height = round(56 * dbu)
+    swatch = round(36 * dbu)
+    legend_top = die.bottom - round(40 * dbu)
+    for index, (layer, text, outlined) in enumerate(entries):
+        column, row = index % columns, index // columns
+        x = die.left + column * column_width
+        y = legend_top - (row + 1) * row_height
+        square = kdb.Box(x, y, x + swatch, y + swatch)
+        top.shapes(layer).insert(square)
+        if outlined:
+            top.shapes(outline_layer).insert(frame(square, round(1.5 * dbu)))
+        add_text(top.shapes(text_layer), generator, text, x + swatch + round(14 * dbu), y + round(4 * dbu), 28.0, dbu)
+    rows = (len(entries) + columns - 1) // columns
+    legend_bottom = legend_top - rows * row_height - round(20 * dbu)
+
+    bar = round(200 * dbu)
+    bar_y = legend_bottom - round(10 * dbu)
+    top.shapes(bar_layer).insert(kdb.Box(die.left, bar_y, die.left + bar, bar_y + round(8 * dbu)))
+    add_text(top.shapes(text_layer), generator, "200 um", die.left + bar + round(14 * dbu), bar_y - round(10 * dbu),
+             28.0, dbu)
+    return bar_y - round(30 * dbu)
+
+
+# Styles are (layer, fill, frame) in drawing order, the last on top
+def save_picture(layout, styles, area, width, png_file, metadata):
+    view = klay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("grid-show-ruler", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for layer, fill, border in styles:
+        node = klay.LayerPropertiesNode()
+        info = layout.get_info(layer)
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color = int(fill[1:], 16)
+        node.frame_color = int(border[1:], 16)
+        node.dither_pattern = 0
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+
+    dbu = 1.0 / layout.dbu
+    area = area.enlarged(round(25 * dbu), round(25 * dbu))
+    height = round(width * area.height() / area.width())
+    view.max_hier()
+    view.save_image_with_options(png_file, width, height, 0, 2, 0,
+                                 kdb.DBox(area.left / dbu, area.bottom / dbu, area.right / dbu, area.top / dbu), False)
+    add_png_text(png_file, metadata)
+
+
+def read_inputs(description, program, routed_use=None):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("def_file")
+    parser.add_argument("png_file")
+    parser.add_argument("--lef", action="append", required=True, help="LEF with the cell and site sizes, repeated")
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    design = read_def(args.def_file, routed_use)
+    if "die" not in design or not design["components"]:
+        sys.exit(f"{program}: no die area or components in {args.def_file}")
+    return args, sizes, design
+
+
+def main():
+    args, sizes, design = read_inputs(__doc__, "unit_picture")
+    dbu = design["dbu"]
+
+    # Cells and their units
+    cells, srams = place_cells(design, sizes, "unit_picture")
     labels = {name: unit_of(name) for name, _ in cells}
     unnamed = sum(label is None for label in labels.values())
     units = spread_units(labels, design["nets"])
@@ -224,75 +309,25 @@ def main():
         top.shapes(layers[units[name]]).insert(box)
 
     generator = kdb.TextGenerator.default_generator()
-    for name, box in srams:
-        top.shapes(sram_layer).insert(box)
-        label = UNIT_NAMES.get(name.split(".", 1)[0], "")
-        add_text(top.shapes(text_layer), generator, label + " SRAM",
-                 box.left + round(12 * dbu), box.center().y - round(12 * dbu), 24.0, dbu)
+    draw_srams(top, sram_layer, text_layer, generator, srams, dbu)
 
     half = round(4 * dbu)
     for _, x, y in design["pins"]:
         top.shapes(pin_layer).insert(kdb.Box(x - half, y - half, x + half, y + half))
 
-    x0, y0, x1, y1 = design["die"]
-    die = kdb.Box(x0, y0, x1, y1)
+    die = kdb.Box(*design["die"])
     top.shapes(outline_layer).insert(frame(die, round(2 * dbu)))
 
-    # Legend under the die, four columns
-    entries = [(key, text, colour) for key, text, colour in UNITS[1:]] + [UNITS[0]]
-    entries += [("sram", "SRAM", SRAM_COLOUR), ("pin", "signal pins", PIN_COLOUR)]
-    columns = 4
-    column_width = die.width() // columns
-    row_height = round(56 * dbu)
-    swatch = round(36 * dbu)
-    legend_top = y0 - round(40 * dbu)
-    for index, (key, text, _) in enumerate(entries):
-        column, row = index % columns, index // columns
-        x = x0 + column * column_width
-        y = legend_top - (row + 1) * row_height
-        square = kdb.Box(x, y, x + swatch, y + swatch)
-        layer = layers.get(key, sram_layer if key == "sram" else pin_layer)
-        top.shapes(layer).insert(square)
-        if key == "sram":
-            top.shapes(outline_layer).insert(frame(square, round(1.5 * dbu)))
-        add_text(top.shapes(text_layer), generator, text, x + swatch + round(14 * dbu), y + round(4 * dbu), 28.0, dbu)
-    rows = (len(entries) + columns - 1) // columns
-    legend_bottom = legend_top - rows * row_height - round(20 * dbu)
-
-    # Scale bar
-    bar = round(200 * dbu)
-    bar_y = legend_bottom - round(10 * dbu)
-    top.shapes(pin_layer).insert(kdb.Box(x0, bar_y, x0 + bar, bar_y + round(8 * dbu)))
-    add_text(top.shapes(text_layer), generator, "200 um", x0 + bar + round(14 * dbu), bar_y - round(10 * dbu), 28.0, dbu)
+    entries = [(layers[key], text, False) for key, text, _ in UNITS[1:] + UNITS[:1]]
+    entries += [(sram_layer, "SRAM", True), (pin_layer, "signal pins", False)]
+    bottom = draw_legend(top, entries, text_layer, outline_layer, pin_layer, generator, die, dbu)
 
     # Rendering
-    view = klay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("grid-show-ruler", "false")
-    view.set_config("text-visible", "false")
-    view.show_layout(layout, False)
-    view.clear_layers()
     styles = [(layers[key], colour, colour) for key, _, colour in UNITS]
     styles += [(sram_layer, SRAM_COLOUR, "#404040"), (pin_layer, PIN_COLOUR, PIN_COLOUR),
                (text_layer, TEXT_COLOUR, TEXT_COLOUR), (outline_layer, "#404040", "#404040")]
-    for layer, fill, border in styles:
-        node = klay.LayerPropertiesNode()
-        info = layout.get_info(layer)
-        node.source = f"{info.layer}/{info.datatype}@1"
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(border[1:], 16)
-        node.dither_pattern = 0
-        node.width = 1
-        view.insert_layer(view.end_layers(), node)
-
-    area = die + kdb.Box(x0, bar_y - round(30 * dbu), x1, y1)
-    area = area.enlarged(round(25 * dbu), round(25 * dbu))
-    height = round(args.width * area.height() / area.width())
-    view.max_hier()
-    view.save_image_with_options(args.png_file, args.width, height, 0, 2, 0,
-                                 kdb.DBox(area.left / dbu, area.bottom / dbu, area.right / dbu, area.top / dbu), False)
-    add_png_text(args.png_file, [
+    area = die + kdb.Box(die.left, bottom, die.right, die.top)
+    save_picture(layout, styles, area, args.width, args.png_file, [
         ("Title", f"tyne_mpa cells by unit, from {Path(args.def_file).name}"),
         ("Software", "scripts/unit_picture.py (make unit_picture)"),
     ])
