@@ -283,6 +283,24 @@ SRAMs in the core, from ``report_design_area``.
      - not routed
      - 1,123,728, 53%
      - :doc:`clock_tree_rebuilt`
+   * - route-4
+     - detailed route, antennas, fill
+     - 0.126
+     - 0.00
+     - -0.006 / -0.067
+     - 0
+     - 0
+     - 1,123,777, 53% before fill
+     - :doc:`eco_rounds`
+   * - eco-5
+     - ECO, three rounds, GDS
+     - 0.122
+     - 0.00
+     - 0.111 / -0.008
+     - 0
+     - 0
+     - 1,128,104, 54%
+     - :doc:`eco_rounds`
 
 From ``place-9`` on, the stage scripts scale the wire capacitance by corner
 (``flow/rc.tcl``), so these rows are not comparable with the ones above them.

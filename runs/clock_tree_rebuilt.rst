@@ -163,3 +163,40 @@ the routed figures below show what it costs.
      - 0.594 (0.30 for 99% of registers)
      - 7
      - 297
+
+Routed
+------
+
+The same reading on the routed database with the flow's slow extraction
+(``route-4``) and after the ECO's three rounds (``eco-5``), beside the port
+registers' latest arrival against the mean clock arrival that the port
+budgets use (``mean_clock_arrival``), read by a short script on the same
+extraction; sign-off's own port skew figure is in :doc:`signoff_third`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - register arrival (ns, slow)
+     - all registers but the latest few
+     - latest port register after the mean
+   * - ``full-2`` final
+     - 2.66 to 4.19 (own check, with derate)
+     - not read
+     - 1.19 ns (``u_regs.read_data_hold[18]``)
+   * - ``route-4``
+     - 2.568 to 3.380
+     - 2.57 to 3.06 (all but 26)
+     - not read
+   * - ``eco-5``
+     - 2.571 to 3.306
+     - 2.57 to 3.05 (all but 12)
+     - 0.364 ns (``u_lane2.u_lut.write_data_q[31]``)
+
+After the ECO, 12 registers lie above 3.1 ns, behind the slew buffers of
+the tree step and the ECO. The aim of 0.35 ns was not reached: all but 12
+registers spread over 0.48 ns, and all of them over 0.74 ns. The
+root-level nets of the ungated registers' tree still run round the lane
+SRAM stack (``runs/clock_tree.png``), since the tree builder's H-tree for
+those 180 registers spans the die; splitting it by side of the stack, as
+the gates are split, is the next step.

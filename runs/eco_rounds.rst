@@ -61,3 +61,56 @@ next round's extraction judges them.
 
 ``eco-r2`` and ``eco-r2b`` ran outside the flow on a copy of the ``full-2``
 database, on 4 threads, and were not signed off.
+
+In the flow
+-----------
+
+``eco-5`` is the ECO stage of the third rebuild, on ``route-4``. It ran all
+three rounds, since each changed the misses. From ``timing_routed.txt``
+(flow mode, extracted parasitics by corner; slews against the flow's 1.0 ns
+limit, clock slews against 0.18 ns at the slow corner)::
+
+   round1 before slow setup_wns_ns 0.126 setup_tns_ns 0.00 hold_wns_ns -0.006 hold_tns_ns -0.01
+   round1 before fast setup_wns_ns 1.626 setup_tns_ns 0.00 hold_wns_ns -0.067 hold_tns_ns -0.23
+   round1 before misses setup 0 hold 1 slew 48 capacitance 1 clock_slew 3
+   round1 late port registers moved 17
+   round1 cells 269 nets 582 clock_buffers 5
+   round1 after fast setup_wns_ns 1.622 setup_tns_ns 0.00 hold_wns_ns -0.152 hold_tns_ns -0.63
+   round1 after misses setup 0 hold 1 slew 4 capacitance 0 clock_slew 3
+   round2 cells 20 nets 39 clock_buffers 3
+   round2 after slow setup_wns_ns 0.122 setup_tns_ns 0.00 hold_wns_ns 0.178 hold_tns_ns 0.00
+   round2 after fast setup_wns_ns 1.622 setup_tns_ns 0.00 hold_wns_ns 0.005 hold_tns_ns 0.00
+   round2 after misses setup 0 hold 0 slew 4 capacitance 0 clock_slew 2
+   round3 cells 5 nets 10 clock_buffers 2
+   round3 after slow setup_wns_ns 0.122 setup_tns_ns 0.00 hold_wns_ns 0.111 hold_tns_ns 0.00
+   round3 after fast setup_wns_ns 1.622 setup_tns_ns 0.00 hold_wns_ns -0.008 hold_tns_ns -0.01
+   round3 after misses setup 0 hold 1 slew 4 capacitance 0 clock_slew 3
+
+The first round moved 17 late port registers (``flow/eco_clock.tcl``) off
+the slew buffers' nets onto nearby clock nets of the same gate. Those
+registers then launch about 0.5 ns earlier, and with the rerouting the
+fast corner's hold fell to -0.152 ns. The second round mended it
+(+0.005 ns). The third round's two clock buffers and their rerouting took
+hold back to -0.008 ns, and the stage keeps the last round's database, so
+the GDS carries round 3. Two weaknesses show here: the stage should keep the
+best round rather than the last, and the clock slew repair chases the same
+three pins round after round. The four slews over the flow's 1.0 ns limit
+are under the library's limits that sign-off applies. The ECO took 55 min
+51 s on 8 threads (three rounds).
+
+A fourth round, run by hand on ``eco-5``'s third round with the same
+script (``eco-r4``, not in the GDS), mended the three hold endpoints but
+added three clock buffers again, and after its rerouting the fast corner
+read -0.038 ns::
+
+   round4 before misses setup 0 hold 1 slew 4 capacitance 0 clock_slew 3
+   round4 cells 6 nets 12 clock_buffers 3
+   round4 after fast setup_wns_ns 1.622 setup_tns_ns 0.00 hold_wns_ns -0.038 hold_tns_ns -0.06
+   round4 after misses setup 0 hold 1 slew 4 capacitance 0 clock_slew 2
+
+Every round from the second on buffers two or three clock pins that lie
+between the ECO's 0.18 ns and the SDC's 0.20 ns (sign-off's electrical check
+passed them on ``eco-5``), and moving those registers' clock undoes part of
+the round's hold repair. The next change is to buffer clock pins only in
+the first round, or only over the SDC's limit, and to keep the best round's
+database.

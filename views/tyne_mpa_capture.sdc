@@ -46,19 +46,19 @@ set_timing_derate -late -net_delay 1.05
 # reference pin does. Set tyne_corner to slow, typ or fast before reading this
 # file (a sign-off run's SIGNOFF_CORNER serves too); the default is slow.
 #   slow cfg_clk: u_cfg_port.cfg_rdata[0]$_SDFF_PP0_/CLK
-#   slow clk: u_regs.lut_request[2]$_SDFF_PP0_/CLK
+#   slow clk: u_former.g_seed_stage[9].stage_q[0]$_DFF_P_/CLK
 #   typ cfg_clk: u_cfg_port.cfg_rdata[0]$_SDFF_PP0_/CLK
-#   typ clk: u_regs.lut_request[2]$_SDFF_PP0_/CLK
+#   typ clk: u_former.g_seed_stage[9].stage_q[0]$_DFF_P_/CLK
 #   fast cfg_clk: u_cfg_port.cfg_rdata[0]$_SDFF_PP0_/CLK
-#   fast clk: u_regs.lut_request[2]$_SDFF_PP0_/CLK
+#   fast clk: u_former.g_seed_stage[9].stage_q[0]$_DFF_P_/CLK
 if {![info exists ::tyne_corner] && [info exists ::SIGNOFF_CORNER]} {
   regexp {^(slow|typ|fast)} $::SIGNOFF_CORNER -> ::tyne_corner
 }
 if {![info exists ::tyne_corner]} { set ::tyne_corner slow }
 switch -- $::tyne_corner {
-  slow { array set tyne_arrival {cfg_clk,late 0.8702 cfg_clk,early 0.7873 clk,late 3.0839 clk,early 2.7902} }
-  typ { array set tyne_arrival {cfg_clk,late 0.5601 cfg_clk,early 0.5067 clk,late 1.9644 clk,early 1.7773} }
-  fast { array set tyne_arrival {cfg_clk,late 0.3796 cfg_clk,early 0.3435 clk,late 1.3481 clk,early 1.2197} }
+  slow { array set tyne_arrival {cfg_clk,late 0.8813 cfg_clk,early 0.7974 clk,late 2.6946 clk,early 2.4380} }
+  typ { array set tyne_arrival {cfg_clk,late 0.5663 cfg_clk,early 0.5124 clk,late 1.7243 clk,early 1.5601} }
+  fast { array set tyne_arrival {cfg_clk,late 0.3820 cfg_clk,early 0.3456 clk,late 1.1910 clk,early 1.0776} }
   default { error "tyne_corner is one of slow, typ, fast, not $::tyne_corner" }
 }
 
