@@ -335,7 +335,7 @@ synthesis 1 min 16 s, floorplan 18 s, placement 10 min 05 s, clock tree
 
 Other records:
 
-- :doc:`signoff_first` and :doc:`signoff_second` are the two whole sign-off runs.
+- :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs.
 - :doc:`eco_second` records the ECO with corner-scaled parasitics.
 - :doc:`pdn_metal5` explains why Metal5 straps run over the SRAMs only.
 - :doc:`check_floorplan_flipped` shows the floorplan check failing on a flipped SRAM.
@@ -343,6 +343,11 @@ Other records:
   missing output delay and a displaced SRAM.
 - :doc:`views_full2` lists the hand-off views of ``full-2`` and shows each of their
   checks failing on a damaged view.
+- :doc:`power_full3` gives the power of ``full-3`` at idle, 25% and full load, at
+  the typical and slow corners.
+- :doc:`clock_tree_rebuilt` records the clock tree trials and the tree of the third rebuild.
+- :doc:`eco_rounds` records the ECO in rounds.
+- :doc:`pdn_metal5_cells` records the Metal5 straps over the cells.
 - :doc:`power_full2` gives the power of ``full-2`` at idle, 25% and full load, at
   the typical and slow corners.
 

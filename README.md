@@ -9,55 +9,83 @@ SRAM. The two instances on the chip exchange one record a cycle so that a
 muon seen by both sectors reaches the sorter once. The block is hardened
 flat in IHP SG13G2 at 137.5 MHz, with six SRAM macros.
 
-![routed tyne_mpa](runs/routed.png)
+![tyne_mpa cells by unit](runs/units.png)
+
+Cells of the final layout of run `full-3`, coloured by unit over the SRAMs
+and pins (`make unit_picture`); `runs/clock_tree.png` shows its clock tree.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit `f312119` and the outline
-is fixed: die 1825.92 x 1217.16 um (2,222,437 um2), core 1785.60 x 1179.36 um
-(`doc/plan.rst`, RTL freeze). The whole sign-off run `full-2`
-(`make signoff SIGNOFF_ARGS=--record`) on the GDS that the flow of commit
-`8163f02` rebuilt from a clean build gave
+Not signed off: one hold endpoint misses by 8 ps, and one SRAM clock pin
+is over the clock-path slew limit. RTL freeze is declared
+at commit `f312119` and the outline is fixed: die 1825.92 x 1217.16 um
+(2,222,437 um2), core 1785.60 x 1179.36 um (`doc/plan.rst`, RTL freeze).
+The last whole sign-off run, `full-3` (`make signoff SIGNOFF_ARGS=--record`,
+`runs/signoff_third.rst`), ran on the GDS of the third rebuild: synthesis
+to placement from commit `c01bb0a`, the clock tree on from `af35617`, the
+ECO from `865816e`. It gave
 
-    SIGNOFF FAIL tyne_mpa (not signed off): 27 passed; failed: slack, clocks
+    SIGNOFF FAIL tyne_mpa (not signed off): 27 passed; failed: clocks, rebuilt; open: slack
 
-DRC (0 violations), LVS, routing, antennas, drop, power, every timing mode
-but the two items below, and every function and logic check pass. The two
-misses stand in `signoff/pending`:
+- `slack` is open on one row of `signoff/pending`: hold at the fast corner
+  misses by 0.008 ns on 1 of 10,918 endpoints (`u_lane2.u_lut.enable_q` to
+  the lane 2 SRAM's `A_MEN`), in every mode. The ECO's third round put it
+  there (`runs/eco_rounds.rst`).
+- `clocks` failed only because the pending row for port skew was stale:
+  port skew now passes at every corner, so the row was removed.
+- `rebuilt` failed because the committed views were those of `full-2`; the
+  views of `full-3` are committed now.
 
-- hold at the fast corner: -0.109 ns on 2 of 10,911 endpoints, left by the
-  ECO's rerouting (`runs/eco_second.rst`);
-- port skew: port registers behind the gated `u_regs.read_clk` tree are
-  clocked up to 0.99 ns after the mean arrival at the slow corner, against
-  0.5 ns.
-
-`make views` ran on the same database; each corner's Liberty comes from a
-session of its own (clock to `cand_valid[0]` 3.75 ns slow, 1.64 ns fast).
-Every own check passes. Figures below come from `full-2` and the own checks
-on the same database (`runs/signoff_second.rst`). The flow's clock tree
-still routes some leaf and trunk nets round lane 2's SRAM: the ECO buffers
-the register pins behind them, but one tree buffer input reads 0.864 ns of
-slew at the slow corner (own check `clock_tree`).
+With the pending list and views as committed, `signoff run --only
+lock,rebuilt,clocks,slack` on the same database gives PASS for lock,
+rebuilt and clocks and OPEN for slack on that one row
+(`runs/signoff_third.rst`). DRC (0 violations), LVS, routing, antennas,
+drop, power, electrical, setup in every mode, and every function and
+logic check pass. Seven of the eight own checks pass. Own check
+`clock_tree`, which holds every clock-tree pin to the SDC's clock-path
+limit of 0.20 ns at every corner and mode, finds two pins over it at the
+slow corner and one at the typical corner, worst the lane 2 SRAM's `A_CLK`
+at 0.298 ns; that miss is the second row of `signoff/pending`, so `make
+signoff` fails on it too.
 
 | target (specification) | measured | run |
 |---|---|---|
-| one triplet per lane per cycle | 1.0 | `full-2`, bench `workload` |
-| latency at most 18 cycles | 17 cycles | `full-2`, every bench run |
-| bit-exact against the model | every bench run passes on the RTL, the synthesized and the final netlist | `full-2` (`bench`, `gatesim`) |
-| core clock 7.27 ns, slow corner with OCV, every mode | setup +0.110 ns (func and capture), +6.20 ns (shift) | `full-2` (`slack`) |
-| hold, 50 ps uncertainty | +0.130 ns slow, +0.035 ns typical, **-0.109 ns fast (2 endpoints, pending)** | `full-2` (`slack`) |
-| clocks | register clock slew at most 95 ps typical; **port skew 0.99 ns (pending)**; insertion 2.95 ns slow | `full-2` (`clocks`), own check `clock_tree` |
-| utilization 52% at 1.5:1 | 53.0% final, die 1825.92 x 1217.16 um | `full-2`, own check `utilization` |
-| at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops` |
-| power at full load | 114.0 mW (typical corner, bench workload) | `full-2` (`power`) |
-| idle power at most 15% of full load | 11.9% of 87.29 mW standard-cell power | own check `power_ratios`, sign-off SPEF |
-| 25% load at most 40% of full load | 34.7% | own check `power_ratios`, sign-off SPEF |
-| static IR drop 3% per rail | 0.20% (2.4 mV), fed at 108 points a rail | `full-2` (`ir`) |
-| scan: nine chains shift | 9 of 9, 5,148 flops | own check `scan_shift` |
-| outputs known after reset | 6 of 6 | own check `four_state` |
-| no TopMetal2 | 0 shapes | own check `no_topmetal2` |
-| mutants, coverage | 29 of 30 all, 20 of 20 control; 99.7% of lines, 98.3% of branches | `full-2` (`mutants`, `coverage`) |
-| DRC, LVS, routing, antennas | 0 DRC violations, LVS clean, 0 router violations, 0 antenna violations | `full-2` |
+| bit-exact against the model | every bench run passes on the RTL, the synthesized and the final netlist | `full-3` (`bench`, `gatesim`) |
+| one triplet per lane per cycle | 1.0 | `full-3`, bench `workload` |
+| latency at most 18 cycles | 17 cycles | `full-3`, every bench run |
+| core clock 7.27 ns, slow corner with 5% OCV, every mode | setup +0.122 ns | `full-3` (`slack`) |
+| hold, 50 ps uncertainty, fast corner | **-0.008 ns on 1 endpoint (pending)** | `full-3` (`slack`) |
+| configuration clock 25 ns, scan shift 40 ns | met in every mode | `full-3` (`slack`) |
+| port budgets (stations 3.3 ns, candidates 3.6 ns, overlap 4.7 ns, register port 10 ns) | met, from the mean clock arrival | `full-3` (`slack`, `sdc`) |
+| clocks | port registers within 0.5 ns of the mean at every corner; register clock slew within 150 ps typical; **2 clock-tree pins over the 0.20 ns clock-path limit at slow, worst the lane 2 SRAM's `A_CLK` at 0.298 ns (pending)**; register arrival 2.57 to 3.31 ns at slow (flow's extraction, `runs/clock_tree_rebuilt.rst`) | `full-3` (`clocks`), own check `clock_tree` |
+| utilization 52%, rectangle 1.5:1, outline frozen | 53.6% final; die 1825.92 x 1217.16 um, aspect 1.500 | `full-3` (`goals`), own check `utilization` |
+| about 32,000 placed cells | 36,575 logic cells (flops, gates, inverters, clock gates); 44,865 with repair buffers and the clock tree; 45,670 placed cells with antenna diodes and SRAMs, fill left out | `full-3` final report (`6_report.json`) |
+| at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops`, `full-3` |
+| power at full load | 116.19 mW at the typical corner (standard cells 89.83, of which clock tree 43.07; SRAMs 26.36), 95.81 mW at the slow corner; sign-off's `power` 116.49 mW | `make power` on `full-3` (`runs/power_full3.rst`), `full-3` (`power`) |
+| idle power at most 15% of full load | 11.07 mW, 12.3% of full-load standard-cell power (12.1% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
+| 25% load at most 40% of full load | 31.45 mW, 35.0% (35.1% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
+| static IR drop 3% per rail | VDD 0.15% (1.77 mV), VSS 0.14% (1.69 mV), fed at 108 points a rail | `full-3` (`ir`) |
+| grid on Metal5 and TopMetal1, TopMetal2 free | Metal5 straps over the cells and SRAMs; 0 TopMetal2 shapes | `full-3` (`grid`), own check `no_topmetal2` |
+| scan: nine chains shift | 9 of 9, 5,148 flops | own check `scan_shift`, `full-3` |
+| outputs known after reset | 6 of 6 | own check `four_state`, `full-3` |
+| mutants, coverage | 29 of 30 all (the survivor is equivalent, `doc/verification.rst`), 20 of 20 control; coverage passes | `full-3` (`mutants`, `coverage`) |
+| DRC, LVS, routing, antennas | 0 DRC violations, LVS clean, 0 router violations, 0 antenna violations | `full-3` |
+
+Known weaknesses of `full-3`, each with its record:
+
+- The ECO's later rounds buffer two or three clock pins between its own
+  0.18 ns and the SDC's 0.20 ns, which undoes part of their hold repair,
+  and the stage keeps the last round rather than the best
+  (`runs/eco_rounds.rst`).
+- The clock tree's register spread at the slow corner is 0.48 ns for all
+  but 12 registers and 0.74 ns for all, against an aim of 0.35 ns. The
+  ungated registers' tree still runs round the lane SRAM stack
+  (`runs/clock_tree_rebuilt.rst`).
+- The floorplan's SDC loses the `-to` of an exception whose flop scan
+  replacement has replaced; placement of `full-3` was repaired under such
+  a bound from `cfg_rst_n` before the flow mode dropped it
+  (`runs/README.rst`).
+- The release run from a clean checkout has not been made.
 
 ## Documents
 
@@ -87,12 +115,18 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make synth`, `make floorplan`, `make place` | the flow, each stage from the previous saved database |
 | `make early` | `signoff run --early` on the placed database |
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the rest of the flow |
-| `make views` | hand-off views in `build/views`: Liberty at each corner (a session each), LEF, netlist, SPEF by corner, GDS and SDC |
+| `make views` | hand-off views in `build/views` and their checks: Liberty at each corner (a session each), LEF, netlists for simulation and for LVS, SPEF by corner, GDS and a stand-alone SDC for each mode |
+| `make power` | power at idle, 25% and full load at the typical and slow corners, split into standard cells, clock tree and SRAMs |
+| `make unit_picture`, `make clock_picture` | `runs/units.png` and `runs/clock_tree.png` from the final DEF |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the GDS from scratch, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`) |
 
 `build/` holds every generated file. Runs use 8 threads by default
-(`NUM_CORES`). From a clean build, `make signoff` takes about three hours:
-107 minutes to the GDS, 50 minutes of sign-off on 12 cores
-(`SIGNOFF_CORES`, 48 minutes of it DRC) and about 15 minutes of own checks.
-Items that are not met yet stand in `signoff/pending`.
+(`NUM_CORES`). From a clean build, `make signoff` takes about three and a
+half hours: about 125 minutes to the GDS (of which the ECO's three rounds
+56 and detailed routing 38), 18 minutes of views, 53 minutes of sign-off
+on 12 cores (`SIGNOFF_CORES`, 45 minutes of it DRC) and about 15 minutes
+of own checks (`runs/signoff_third.rst`). `make views` runs before the
+sign-off, whose `rebuilt` check compares the committed views in `views/`
+with those just built, so views that changed must be committed before the
+sign-off run. Items that are not met yet stand in `signoff/pending`.
