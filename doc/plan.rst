@@ -713,7 +713,7 @@ Hold is repaired with a margin of 0.05 ns after the tree and at global
 route, and of 0.08 ns in the ECO on extracted wires, since the ECO's own
 rerouting moves the repaired nets again. The ECO runs in rounds, each a
 session of its own on the last round's database and extraction, until a
-round finds nothing to fix or fixes nothing, three at most. The first round
+round finds nothing to fix or fixes nothing, three at most. Each round
 also moves any port register more than 0.35 ns after the mean arrival at the
 slow corner onto a nearby clock net of the same clock gate whose registers
 arrive near the mean (``flow/eco_clock.tcl``).
