@@ -92,7 +92,7 @@ endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_mode_corner,$(mode),$(corner)))))
 
 # Stand-alone SDC of each mode: the mode's files in one, with the sign-off
-# helper's port budgets written out by corner
+# the sign-off SDC library's port budgets written out by corner
 define views_sdc
 $(VIEWS_DIR)/tyne_mpa_$(1).sdc: $(VIEWS_CORNERS:%=$(VIEWS_WORK)/sdc_$(1)_%.tsv) $(VIEWS_TCL_DIR)/flatten_sdc.tcl $(VIEWS_SDC_SRC)
 	mkdir -p $$(@D)

@@ -76,7 +76,7 @@ Stand-alone SDCs
 every SDC command writes itself out with its values, and every object query
 as the query, with the comments above it, so the file holds the mode's
 resolved constraints and sources nothing. The port budgets that the project
-takes from the sign-off helper (``at_mean_arrival``, a ``-reference_pin`` at
+takes from the sign-off SDC library (``at_mean_arrival``, a ``-reference_pin`` at
 the register nearest the mean arrival) are written as plain delays: budget
 plus (inputs) or less (outputs) that register's clock arrival, late for
 ``-max`` and early for ``-min``, which is how OpenSTA applies a reference pin.
@@ -174,7 +174,7 @@ runs on the layout alone before the views exist. On full-2::
 - ``view_sdc`` (``scripts/check_views.py sdc``): for each mode at each corner,
   ``flow/views/sdc_timing.tcl`` writes the worst setup and hold slack of every
   port and every clock with the project's SDC (``flow/sdc/MODE.sdc``, which
-  sources the helper) and again with the stand-alone SDC; they must agree
+  sources the library) and again with the stand-alone SDC; they must agree
   within 0.2 ps, the rounding of the 0.1 ps figures.
 
 Each check seen to fail

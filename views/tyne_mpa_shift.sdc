@@ -36,9 +36,9 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Port budgets count from the mean clock arrival at the registers. The project's SDC
-# sources the sign-off helper /opt/signoff/sdc.tcl for that, whose at_mean_arrival
+# sources the sign-off SDC library /opt/signoff/sdc.tcl for that, whose at_mean_arrival
 # gives each budget a -reference_pin at the register nearest the mean. This file
-# stands alone, so the helper's result is written out instead: the rise arrival at
+# stands alone, so the library's result is written out instead: the rise arrival at
 # that register (late, early; ns) at each corner, as flow/views/sdc_timing.tcl
 # measured it on the final database with this mode's constraints and the corner's
 # SPEF. An input delay is its budget plus that arrival and an output delay its

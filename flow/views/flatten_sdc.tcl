@@ -8,7 +8,7 @@
 # nothing. Each command is preceded by the comment block that stands above it,
 # or above the block that holds it, in its file.
 #
-# The sign-off helper /opt/signoff/sdc.tcl is not sourced. Its at_mean_arrival
+# The sign-off SDC library /opt/signoff/sdc.tcl is not sourced. Its at_mean_arrival
 # makes a port budget count from the clock arrival at the register nearest the
 # mean (a -reference_pin); here each budget is written as a plain delay on the
 # clock, plus (inputs) or less (outputs) that register's arrival at the corner,
@@ -137,7 +137,7 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
   proc $command {args} "emit [list $command] {*}\$args"
 }
 
-# The helper's budgets
+# The library's budgets
 proc at_mean_arrival {clock} {
   return [list -clock $clock -reference_pin @mean_arrival]
 }
@@ -180,16 +180,16 @@ proc port_delay {command args} {
 proc set_input_delay {args} { port_delay set_input_delay {*}$args }
 proc set_output_delay {args} { port_delay set_output_delay {*}$args }
 
-# Sources: the helper is replaced by the corner table, other files are run here
+# Sources: the library is replaced by the corner table, other files are run here
 rename source tcl_source
 proc source {path} {
   global lines arrivals corners file_stack
   if {$path eq "/opt/signoff/sdc.tcl"} {
     lappend lines "" \
       "# Port budgets count from the mean clock arrival at the registers. The project's SDC" \
-      "# sources the sign-off helper /opt/signoff/sdc.tcl for that, whose at_mean_arrival" \
+      "# sources the sign-off SDC library /opt/signoff/sdc.tcl for that, whose at_mean_arrival" \
       "# gives each budget a -reference_pin at the register nearest the mean. This file" \
-      "# stands alone, so the helper's result is written out instead: the rise arrival at" \
+      "# stands alone, so the library's result is written out instead: the rise arrival at" \
       "# that register (late, early; ns) at each corner, as flow/views/sdc_timing.tcl" \
       "# measured it on the final database with this mode's constraints and the corner's" \
       "# SPEF. An input delay is its budget plus that arrival and an output delay its" \

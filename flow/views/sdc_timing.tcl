@@ -3,7 +3,7 @@
 # mode's SDC of flow/sdc, or a stand-alone one of the views) and the SPEF of the
 # corner, as a sign-off run does, and writes VIEW_TSV:
 #   arrival CLOCK PIN LATE EARLY  the rise arrival at the register that the
-#                                 sign-off helper took as the mean (with a
+#                                 sign-off SDC library took as the mean (with a
 #                                 flow/sdc file only)
 #   slack PORT max|min SLACK      the worst setup or hold slack of the port's paths
 #   worst GROUP max|min SLACK     the worst slack of each clock
