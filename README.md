@@ -16,8 +16,8 @@ and pins (`make unit_picture`); `runs/clock_tree.png` shows its clock tree.
 
 ## Status
 
-Not signed off: one hold endpoint misses by 8 ps, and one SRAM clock pin
-is over the clock-path slew limit. RTL freeze is declared
+Not signed off: one hold endpoint misses by 8 ps, and two clock-tree pins
+(worst an SRAM clock pin) are over the clock-path slew limit. RTL freeze is declared
 at commit `f312119` and the outline is fixed: die 1825.92 x 1217.16 um
 (2,222,437 um2), core 1785.60 x 1179.36 um (`doc/plan.rst`, RTL freeze).
 The last whole sign-off run, `full-3` (`make signoff SIGNOFF_ARGS=--record`,
