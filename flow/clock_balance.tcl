@@ -160,7 +160,18 @@ proc repair_clock_slew {limit buffer_cell prefix} {
         puts "clock slew: no buffer for [llength $group] pins of $net_name: $message"
         continue
       }
-      [[sta::sta_to_db_pin [lindex $group 0]] getNet] setSigType CLOCK
+      # With a single load pin insert_buffer ignores -net and places the buffer
+      # beside the driver (RSZ-0069), which left the long wire in place and grew
+      # a chain of buffers there round after round. The new buffer is moved to
+      # the location here, and the next legalization settles it.
+      set new_net [[sta::sta_to_db_pin [lindex $group 0]] getNet]
+      $new_net setSigType CLOCK
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+          [$iterm getInst] setPlacementStatus PLACED
+        }
+      }
       incr index
     }
   }

@@ -91,11 +91,16 @@ estimate_parasitics -placement
 
 # SRAM clock buffers
 # Each SRAM gets a buffer of its own beside the nearest of those tree buffers that
-# has a free load and whose output is at least 0.7 ns ahead of the mean register
-# arrival at the slow corner. The new buffer drives the wire to the SRAM, which
-# would otherwise load the tree's net; with it and the wire the SRAM is about
-# 0.5 ns early, about half of its input hold time. Address and data have several
-# nanoseconds of setup slack to give.
+# has a free load, whose output is at least 0.7 ns ahead of the mean register
+# arrival at the slow corner. The new buffer drives the wire to the SRAM, which would otherwise load the
+# tree's net; with it and the wire the SRAM is about 0.5 ns early, about half of
+# its input hold time. Address and data have several nanoseconds of setup slack
+# to give. The buffer is placed at the tree buffer and drives the wire from
+# there; a buffer beside a far SRAM pin would put that wire on the tree's net.
+# The distance counts the way round the SRAM for a buffer on the far side of
+# its pin edge. In the third rebuild the nearest buffer by plain distance lay
+# across the lane SRAM stack from lane 2's pins, 349 um away, and the wire ran
+# round the stack, about 1 mm, to 0.30 ns of slew at the slow corner.
 set latest [expr {[mean_clock_arrival clk slow] - 0.7}]
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set index 0
@@ -104,6 +109,8 @@ foreach entry $::sram_clock_pins {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set macro [[$iterm getInst] getBBox]
+  set below [expr {abs($y - [$macro yMin]) < abs($y - [$macro yMax])}]
   set best ""
   foreach name $upper {
     set loads [expr {[llength [[dict get $buffers $name] getITerms]] - 1}]
@@ -111,9 +118,19 @@ foreach entry $::sram_clock_pins {
     set arrival [get_property [get_pins $name/X] arrival_max_rise]
     if {$arrival > $latest} continue
     set box [[$block findInst $name] getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set buffer_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set near [expr {$below ? $buffer_y < [$macro yMin] : $buffer_y > [$macro yMax]}]
+    if {$near} {
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    } else {
+      set distance [expr {abs($buffer_y - $y) + min(
+        abs($buffer_x - [$macro xMin]) + abs($x - [$macro xMin]),
+        abs($buffer_x - [$macro xMax]) + abs($x - [$macro xMax]))}]
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $name
+      set best_near $near
       set best_distance $distance
       set best_arrival $arrival
     }
@@ -130,9 +147,9 @@ foreach entry $::sram_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  puts [format "%s/A_CLK by sram_clkbuf_%d from %s, %.0f um away, %.2f ns at the slow corner" \
+  puts [format "%s/A_CLK by sram_clkbuf_%d from %s, %.0f um of wire from the %s side, %.2f ns at the slow corner" \
     [[$iterm getInst] getName] $index $best \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] $best_arrival]
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [expr {$best_near ? "pin" : "far"}] $best_arrival]
   incr index
 }
 global_connect

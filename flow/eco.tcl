@@ -33,10 +33,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner ${input}_$corner.spef
 }
 
-# Clock pins over the SDC's 0.20 ns, less a margin for the rerouted wires
+# Clock pins over the SDC's 0.20 ns
+# The first round buffers pins over 0.18 ns, which leaves a margin for the
+# rerouted wires. Later rounds buffer only pins over the SDC's 0.20 ns: in the
+# third rebuild every later round buffered two or three pins between the two
+# limits, and moving their registers' clock undid the round's hold repair.
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
-set ::clock_slew_limit 0.18
+set ::clock_slew_sdc 0.20
+set ::clock_slew_limit [expr {$round == 1 ? 0.18 : $::clock_slew_sdc}]
 
 proc misses {} {
   return [list \
@@ -45,6 +50,23 @@ proc misses {} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     clock_slew [dict size [slow_clock_pins $::clock_slew_limit]]]
+}
+
+# Figures by which the stage picks the best database after the last round
+# (flow/eco_best.py): worst slacks by kind over both corners, and the counts of
+# misses, with clock pins counted against the SDC's limit in every round.
+proc write_score {file} {
+  set channel [open $file w]
+  puts $channel [list \
+    setup_wns [format %.4f [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]] \
+    hold_wns [format %.4f [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    clock_slew [dict size [slow_clock_pins $::clock_slew_sdc]]]
+  close $channel
+}
+if {![file exists $input.score]} {
+  write_score $input.score
 }
 
 if {$round == 1} {
@@ -75,6 +97,7 @@ if {!$fix} {
   foreach corner {slow fast} {
     file copy -force ${input}_$corner.spef ${output}_$corner.spef
   }
+  file copy -force $input.score $output.score
   set status [open $output.status w]
   puts $status clean
   close $status
@@ -192,6 +215,7 @@ if {!$fix} {
     read_spef -corner $corner ${output}_$corner.spef
   }
   set after [misses]
+  write_score $output.score
   set summary [open $::env(STAGE_DIR)/timing_routed.txt a]
   write_slack $summary "round$round after"
   puts $summary "round$round after misses $after"

@@ -138,22 +138,25 @@ $(STAGE_DIR)/routed.odb: $(STAGE_DIR)/grt.odb
 # Last setup, hold and slew misses on the routed database
 # Each round is a session of its own on the last round's database and SPEF.
 # The rounds stop when one finds nothing to fix or fixes nothing, or after
-# ECO_ROUNDS.
+# ECO_ROUNDS. The stage keeps the best of the routed database and the rounds'
+# outputs (flow/eco_best.py), not the last.
 ECO_ROUNDS ?= 3
-$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(FLOW_MK_DIR)/clock_balance.tcl $(LATE_MK)
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(FLOW_MK_DIR)/clock_balance.tcl $(FLOW_MK_DIR)/eco_best.py $(LATE_MK)
 	$(STAMP) $(STAGE_DIR)/eco.start
 	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$< SPEF_PREFIX=$(STAGE_DIR)/routed,$(STAGE_DIR)/routed_fast.spef,extract_routed)
-	rm -f $(STAGE_DIR)/eco_round*
-	input=$(STAGE_DIR)/routed; \
+	rm -f $(STAGE_DIR)/eco_round* $(STAGE_DIR)/routed.score $(STAGE_DIR)/eco.best
+	input=$(STAGE_DIR)/routed; candidates=$$input; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  output=$(STAGE_DIR)/eco_round$$round; \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	    RUN_LOG_NAME_STEM=eco_round$$round; \
 	  test -f $$output.sdc || { echo "eco round $$round did not pass, see $(LOGS)/eco_round$$round.log"; exit 1; }; \
-	  input=$$output; \
+	  input=$$output; candidates="$$candidates $$output"; \
 	  [ "$$(cat $$output.status)" = changed ] || break; \
 	done; \
-	for suffix in .sdc _slow.spef _fast.spef .odb; do cp $$input$$suffix $(STAGE_DIR)/eco$$suffix; done
+	best=$$($(PYTHON_EXE) $(FLOW_MK_DIR)/eco_best.py $$candidates) || exit 1; \
+	echo "$$best" > $(STAGE_DIR)/eco.best; \
+	for suffix in .sdc _slow.spef _fast.spef .odb; do cp $$best$$suffix $(STAGE_DIR)/eco$$suffix; done
 	$(STAMP) $(STAGE_DIR)/eco.end
 	@$(PYTHON_EXE) $(FLOW_MK_DIR)/stage_times.py $(STAGE_DIR)
 
