@@ -692,7 +692,13 @@ behind 186 clock gates, and the six SRAMs. The tree is built in three steps
 The SRAMs are clocked early on purpose. Each gets a buffer of its own from
 a tree buffer whose arrival is at least 0.7 ns before the mean register
 arrival, since an SRAM's read path needs the time and its inputs have
-several nanoseconds of setup slack to give.
+several nanoseconds of setup slack to give. Of those buffers the one with
+the shortest wire to the SRAM's clock pin is taken, and a buffer on the far
+side of the SRAM's pin edge is charged the way round the SRAM. The lane 2
+SRAM faces down, away from the other lane SRAMs, and by plain distance its
+source lay above the stack, with about 1 mm of wire round it. With the
+rule its source lies in lane 2's band, and the SRAM is clocked about 0.9 ns
+before the mean at the slow corner, the other five 0.6 to 0.9 ns.
 
 Clock slew is held to 0.20 ns on every clock pin at every corner
 (``set_max_transition -clock_path`` in ``flow/sdc/clocks.tcl``). Sign-off
@@ -701,8 +707,10 @@ clock buffers switch 1.54 times slower at the slow corner than at the
 typical one (``sg13g2_buf_8`` and ``sg13g2_buf_16`` output transition at
 the same load), so 0.20 ns at the slow corner is 0.13 ns at the typical
 corner, 20 ps inside the limit. The tree is built to 0.16 ns on the
-placement estimate, which leaves 0.04 ns for the routed wires, and the ECO
-buffers any pin over 0.18 ns on the extracted wires.
+placement estimate, which leaves 0.04 ns for the routed wires. The ECO's
+first round buffers any pin over 0.18 ns on the extracted wires, and its
+later rounds only pins over the 0.20 ns limit, so that they do not move the
+clocks of registers whose hold they have just repaired.
 
 The register arrival spread at the slow corner is aimed at 0.35 ns, about
 5% of the period. Balancing to 0.25 ns on the placement estimate leaves
@@ -716,7 +724,10 @@ session of its own on the last round's database and extraction, until a
 round finds nothing to fix or fixes nothing, three at most. Each round
 also moves any port register more than 0.35 ns after the mean arrival at the
 slow corner onto a nearby clock net of the same clock gate whose registers
-arrive near the mean (``flow/eco_clock.tcl``).
+arrive near the mean (``flow/eco_clock.tcl``). The stage keeps the best of
+the routed database and the rounds' outputs, ranked by the kinds of
+sign-off miss (setup, hold, clock slew over 0.20 ns), then the slew and
+capacitance misses, then the worst slack (``flow/eco_best.py``).
 
 Verification
 ------------

@@ -200,3 +200,51 @@ root-level nets of the ungated registers' tree still run round the lane
 SRAM stack (``runs/clock_tree.png``), since the tree builder's H-tree for
 those 180 registers spans the die; splitting it by side of the stack, as
 the gates are split, is the next step.
+
+SRAM clock sources
+------------------
+
+In ``full-3`` own check ``clock_tree`` failed on the lane 2 SRAM's
+``A_CLK``, at 0.298 ns of slew at the slow corner. The flow's own
+extraction gives the same figure on the ECO's last database, so the ECO saw
+it and still did not mend it, for two reasons.
+
+- ``flow/cts_post.tcl`` gave the SRAM a buffer beside the nearest early
+  tree buffer by plain distance, ``delaybuf_10_clk`` at (1372, 609) um.
+  That buffer lies above the lane SRAM stack, while lane 2's SRAM faces
+  down with its ``A_CLK`` at (1407, 291) um. The wire had to run round the
+  784 um wide stack, about 1 mm instead of the 349 um counted.
+- The ECO's clock slew repair calls ``insert_buffer`` with the one load pin.
+  With a single load pin the command ignores ``-net`` (RSZ-0069) and
+  places the buffer beside the driver, not at the location given, so each
+  round added one more buffer in front of the long wire and the wire
+  stayed. The three ECO rounds of ``full-3`` chained ``eco1_clkbuf_0``,
+  ``eco2_clkbuf_2`` and ``eco3_clkbuf_0`` behind ``sram_clkbuf_2``, all
+  three within 15 um of each other just above the stack, and the last one
+  drives the wire round it.
+
+The source is now the early tree buffer with the shortest wire, where a
+buffer across the SRAM's pin edge is charged the way round the SRAM, and
+the slew repair moves each new buffer to its location before legalization.
+A trial of the tree step on the ``full-3`` placement (``cts-6``, outside
+the flow, 8 threads) took the new source for lane 2 only::
+
+   u_lane2.u_lut.u_macro/A_CLK by sram_clkbuf_2 from clkbuf_3_5_1_clk, 498 um of wire from the pin side, 1.64 ns at the slow corner
+   u_station3.u_offset.u_macro/A_CLK by sram_clkbuf_5 from clkbuf_4_2_0_clk, 269 um of wire from the far side, 1.96 ns at the slow corner
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock before the mean, slow corner, after the tree step
+     - ``full-3`` (``cts-5``)
+     - ``cts-6``
+   * - lane 0, 1, 2
+     - 0.626, 0.701, 0.656 ns
+     - 0.631, 0.706, 0.916 ns
+   * - station 1, 2, 3
+     - 0.628, 0.853, 0.644 ns
+     - 0.628, 0.853, 0.644 ns
+
+Slack after the tree step's repair was unchanged (slow setup -0.007 ns,
+fast hold +0.037 ns against +0.034 ns). The routed slew of the new lane 2
+wire is judged by the next rebuild.

@@ -1,22 +1,10 @@
 #!/usr/bin/env python3
 # Layout figures of a finished build, as the RST section of doc/integration.rst
-"""Writes the section "Layout figures of run LABEL" of doc/integration.rst.
+"""Usage: layout_figures.py LABEL [--root DIR] [--output FILE]
 
-Every figure comes from the files that a finished build leaves under ROOT:
-
-  build/signoff/tyne_mpa/report.json     sign-off: clocks, ir, power, slack
-  build/own/logs/clock_tree.log          own check clock_tree
-  build/own/logs/no_topmetal2.log        own check no_topmetal2
-  build/own/logs/scan_shift.log          own check scan_shift
-  build/orfs/.../base/scan_chains.txt    scan chains (flow/scan_stitch.tcl)
-  views/tyne_mpa_{slow,typ,fast}.lib     Liberty views
-  views/tyne_mpa.lef                     LEF view
-  views/tyne_mpa_func.sdc, _shift.sdc    stand-alone SDCs: derate, shift period
-
-The Liberty views and the LEF must be the ones that sign-off read: their
-SHA-256 must equal the one in the report's inputs. A file that is missing, a
-line or item that does not parse, or a view of another run stops the script
-with exit status 2 and a message naming it; it never prints a default.
+The Liberty views and the LEF must be those that sign-off read (their SHA-256
+is in the report's inputs). A missing file, an unparsed line or a view of
+another run stops the script with exit status 2.
 """
 
 import argparse
