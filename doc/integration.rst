@@ -11,8 +11,9 @@ registers and protocols are in :doc:`interface`.
 The rules and budgets in the text come from the plan and the flow scripts,
 so they hold for any rebuild of the layout. Figures measured on a layout
 (clock arrivals, drop, pin positions, chain lengths and the port timing of
-the views) are all in the table of the last section,
-`Layout figures of run full-2`_, and each names the report it comes from.
+the views) are all in the table of the last section, which
+``make layout_figures`` writes from the reports of the last run, and each
+names the report it comes from.
 
 Placement
 ---------
@@ -83,9 +84,9 @@ pins, so with the two ``clk`` pins in step the path needs no minimum delay
 outside the blocks. Skew between them must be covered by the wire's own
 minimum delay.
 
-The hand-off Liberty views give the timing of the actual layout. In
-``full-2`` they leave the chip 4.09 ns for the record path at the slow
-corner and 0.61 ns of hold margin at the fast corner (table). The chip's
+The hand-off Liberty views give the timing of the actual layout, and the
+table at the end gives the room that they leave the chip for the record
+path at the slow corner and the hold margin at the fast corner. The chip's
 part is designed to the 2.35 ns budget, since every layout that passes
 sign-off keeps its own parts within theirs, and the chip is then timed with
 the views.
@@ -197,7 +198,7 @@ The block's supply pins are vertical TopMetal1 straps, 5.0 um wide at a
 pitch of 100 um per net, with VDD and VSS 50 um apart (``flow/pdn.tcl``).
 They run the full height of the block, from y = 0 to 1217.16 um. There are
 18 of each net, VSS centred at x = 45.16 + 100 k um and VDD at
-x = 95.16 + 100 k um for k = 0 to 17, as the DEF of ``full-2`` has them.
+x = 95.16 + 100 k um for k = 0 to 17, as the DEF of ``full-3`` has them.
 Below TopMetal1 the block has its own grid (:doc:`plan`, Power grid).
 
 The chip feeds the block where its horizontal TopMetal2 straps cross the
@@ -348,78 +349,4 @@ A copy of a database can be given by name, for example
 ``make views VIEWS_ODB=DIR/6_final.odb VIEWS_GDS=DIR/6_final.gds
 VIEWS_SPEF_DIR=DIR VIEWS_DIR=OUT``.
 
-Layout figures of run full-2
-----------------------------
-
-Run ``full-2`` is the GDS of ``eco-4``, rebuilt from synthesis by the flow
-of commit ``8163f02``, with its sign-off run and own checks (run record
-*Second whole sign-off run*) and its hand-off views (run record *Hand-off
-views of full-2*). When the layout is rebuilt, this table is replaced as a
-whole with the new run's figures from the same sources. Corners are slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - full-2
-     - source
-   * - ``clk`` insertion delay, mean of the 5,055 register clock pins,
-       slow / typical / fast
-     - 2.952 / 1.896 / 1.311 ns
-     - sign-off ``clocks``
-   * - ``cfg_clk`` insertion delay, mean of the 93 register clock pins,
-       slow / typical / fast
-     - 0.821 / 0.526 / 0.356 ns
-     - sign-off ``clocks``
-   * - ``clk`` register clock pins with the 5% late derate, earliest /
-       mean / latest
-     - slow 2.662 / 3.100 / 4.188 ns, typical 1.756 / 1.991 / 2.759 ns,
-       fast 1.233 / 1.377 / 1.949 ns
-     - own check ``clock_tree``
-   * - SRAM clock pins with the 5% late derate, earliest to latest
-     - slow 2.264 to 2.987 ns, typical 1.438 to 1.956 ns, fast 0.993 to
-       1.372 ns
-     - own check ``clock_tree``
-   * - port registers off the mean ``clk`` arrival, at most (0.5 ns
-       allowed, pending)
-     - 0.99 / 0.72 / 0.55 ns (``u_regs.read_data_hold``)
-     - sign-off ``clocks``
-   * - ``clk`` to ``ovl_out_*`` at 1 fF, latest / earliest, slow /
-       typical / fast
-     - 4.382 / 3.267, 2.750 / 2.080, 1.864 / 1.430 ns
-     - Liberty views of full-2 (``views/``)
-   * - ``ovl_in_*`` setup and hold, worst, slow / typical / fast
-     - setup -1.200, -0.805, -0.599 ns, hold 1.778, 1.160, 0.819 ns
-     - Liberty views of full-2
-   * - room for the chip's record path (7.27 ns less the latest clock to
-       output and the worst setup) and hold margin (earliest clock to
-       output less the worst hold), slow / typical / fast
-     - 4.09 / 5.32 / 6.01 ns, hold 1.49 / 0.92 / 0.61 ns
-     - Liberty views of full-2
-   * - overlap pins, north edge, Metal2
-     - ``ovl_in_*`` x = 616.32 to 638.40 um, ``ovl_out_*`` x = 948.48 to
-       970.56 um, about 330 um apart
-     - LEF of full-2 (``views/tyne_mpa.lef``)
-   * - clock, reset and register port pins, south edge, Metal2
-     - ``clk`` x = 898.56 um, ``rst_n`` 927.36 um, ``cfg_*`` 812.16 to
-       892.80 um; every other pin in the LEF
-     - LEF of full-2
-   * - static drop, typical corner, 114.0 mW, 108 feed points a rail
-     - VDD 2.44 mV (0.20%) at (1337.04, 559.95) um, VSS 1.45 mV (0.12%)
-       at (1575.12, 547.71) um
-     - sign-off ``ir``
-   * - left for the chip's grid of the 3% (36 mV at 1.20 V)
-     - VDD 33.6 mV (2.80%), VSS 34.6 mV (2.88%)
-     - from sign-off ``ir``
-   * - TopMetal2 shapes in the GDS
-     - 0, and 0 wide-line spacing violations
-     - own check ``no_topmetal2``
-   * - scan chain lengths
-     - chain 0 631 flops, chains 1 to 7 632 flops each, chain 8
-       (``cfg_clk``) 93 flops, 5,148 in all
-     - ``scan_chains.txt`` of full-2 (``flow/scan_stitch.tcl``), own
-       check ``scan_shift``
-   * - shift of the longest chain
-     - 632 cycles, 25.28 us at 40 ns
-     - from the chain lengths
+.. include:: layout_figures.rst

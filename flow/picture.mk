@@ -28,3 +28,11 @@ clock_picture: $(CLOCK_PICTURE)
 $(CLOCK_PICTURE): $(CLOCK_PICTURE_DEF) $(ROOT_DIR)/scripts/clock_picture.py $(ROOT_DIR)/scripts/unit_picture.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) $(ROOT_DIR)/scripts/clock_picture.py $< $@ $(addprefix --lef ,$(PICTURE_LEFS))
+
+# Layout figures of doc/integration.rst, from the sign-off report, the own
+# checks and the committed views of the last run; LAYOUT_RUN names that run
+LAYOUT_RUN ?= $(error name the run: make layout_figures LAYOUT_RUN=LABEL)
+.PHONY: layout_figures
+
+layout_figures:
+	$(PYTHON_EXE) $(ROOT_DIR)/scripts/layout_figures.py $(LAYOUT_RUN) --root $(ROOT_DIR) --output $(ROOT_DIR)/doc/layout_figures.rst
