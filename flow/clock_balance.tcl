@@ -86,6 +86,159 @@ proc balance_clock_tree {clock window buffer_cell passes} {
   return $added
 }
 
+# SRAM stacks
+# SRAMs whose x spans overlap and which lie less than 20 um apart form one
+# obstacle, such as the lane 1 and lane 2 SRAMs back to back. Each box is
+# {xMin yMin xMax yMax} in database units.
+proc sram_stacks {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set gap [expr {20 * [$block getDbUnitsPerMicron]}]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set joined 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 - $b1 < $gap && $b0 - $y1 < $gap} {
+          lset result $i [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+            [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# Stack that a wire from the driver to a sink must go round: both lie within
+# its x span, on opposite sides of it
+proc crossed_stack {driver_xy sink_xy} {
+  lassign $driver_xy dx dy
+  lassign $sink_xy sx sy
+  foreach box $::sram_stack_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$dx <= $x0 || $dx >= $x1 || $sx <= $x0 || $sx >= $x1} continue
+    if {($dy >= $y1 && $sy <= $y0) || ($dy <= $y0 && $sy >= $y1)} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# Point beside the end of a stack that the way round passes, 10 um clear of it
+# and level with its middle. An end flush with the core's edge has no way
+# round.
+proc detour_point {box driver_xy sink_xy} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clear [expr {10 * [$block getDbUnitsPerMicron]}]
+  lassign $box x0 y0 x1 y1
+  lassign $driver_xy dx dy
+  lassign $sink_xy sx sy
+  set ends {}
+  if {$x0 - $clear > [$core xMin]} {
+    lappend ends [list [expr {abs($dx - $x0) + abs($sx - $x0)}] [expr {$x0 - $clear}]]
+  }
+  if {$x1 + $clear < [$core xMax]} {
+    lappend ends [list [expr {abs($dx - $x1) + abs($sx - $x1)}] [expr {$x1 + $clear}]]
+  }
+  if {![llength $ends]} {
+    return {}
+  }
+  set x [lindex [lsort -real -index 0 $ends] 0 1]
+  return [list $x [expr {($y0 + $y1) / 2}]]
+}
+
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+
+# Place a buffer that insert_buffer added in front of the given pins
+# With a single load pin insert_buffer ignores -net and places the buffer
+# beside the driver (RSZ-0069), whatever the location given.
+proc place_new_buffer {pin x y} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+      [$iterm getInst] setPlacementStatus PLACED
+    }
+  }
+}
+
+# Clock sinks across an SRAM stack from their driver
+# The placement estimate draws such a wire straight across the SRAMs, while the
+# router takes it round the stack, up to 1 mm, which broke the clock slew limit
+# after routing in the third rebuild. The far sinks, eight at most a buffer,
+# get a buffer beside the end of the stack that the way round passes.
+proc split_stack_crossings {buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set ::sram_stack_boxes [sram_stacks]
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver_xy [net_driver_xy $net]
+    if {![llength $driver_xy]} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink_xy [lrange [$iterm getAvgXY] 1 2]
+      set box [crossed_stack $driver_xy $sink_xy]
+      if {[llength $box]} {
+        set point [detour_point $box $driver_xy $sink_xy]
+        if {[llength $point]} {
+          dict lappend far $point [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    dict for {point pins} $far {
+      lassign $point x y
+      set units [$block getDbUnitsPerMicron]
+      for {set first 0} {$first < [llength $pins]} {incr first 8} {
+        set group [lrange $pins $first [expr {$first + 7}]]
+        if {[catch {insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $group \
+          -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+          -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index} message]} {
+          puts "stack crossing: no buffer for [llength $group] pins of [$net getName]: $message"
+          continue
+        }
+        place_new_buffer [lindex $group 0] $x $y
+        puts [format "stack crossing: %d pins of %s by %s_%d at (%.0f, %.0f) um" [llength $group] \
+          [$net getName] $prefix $index [expr {$x / $units}] [expr {$y / $units}]]
+        incr index
+      }
+    }
+  }
+  puts "stack crossing: $index buffers"
+  return $index
+}
+
 # Clock pins over the slew limit
 # Every input pin on a clock net counts: buffers, clock gates, registers and
 # SRAMs. Slow pins within 60 um of each other, eight at most, get a buffer of
@@ -107,6 +260,7 @@ proc slow_clock_pins {limit} {
 
 proc repair_clock_slew {limit buffer_cell prefix} {
   set block [ord::get_db_block]
+  set ::sram_stack_boxes [sram_stacks]
   set units [$block getDbUnitsPerMicron]
   set index 0
   dict for {net_name sinks} [slow_clock_pins $limit] {
@@ -136,20 +290,18 @@ proc repair_clock_slew {limit buffer_cell prefix} {
       set y [expr {$y / [llength $group]}]
       # Far from the driver, the buffer goes halfway, so that its own input wire
       # is short enough; the next pass takes the rest.
-      set net [$block findNet $net_name]
-      set driver_xy {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver_xy [lrange [$iterm getAvgXY] 1 2]
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      }
+      set driver_xy [net_driver_xy [$block findNet $net_name]]
+      # Across an SRAM stack it goes beside the end that the way round passes.
       if {[llength $driver_xy] == 2} {
         lassign $driver_xy driver_x driver_y
-        if {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $units} {
+        set box [crossed_stack $driver_xy [list $x $y]]
+        set point {}
+        if {[llength $box]} {
+          set point [detour_point $box $driver_xy [list $x $y]]
+        }
+        if {[llength $point]} {
+          lassign $point x y
+        } elseif {abs($x - $driver_x) + abs($y - $driver_y) > 150 * $units} {
           set x [expr {($x + $driver_x) / 2.0}]
           set y [expr {($y + $driver_y) / 2.0}]
         }
@@ -160,18 +312,7 @@ proc repair_clock_slew {limit buffer_cell prefix} {
         puts "clock slew: no buffer for [llength $group] pins of $net_name: $message"
         continue
       }
-      # With a single load pin insert_buffer ignores -net and places the buffer
-      # beside the driver (RSZ-0069), which left the long wire in place and grew
-      # a chain of buffers there round after round. The new buffer is moved to
-      # the location here, and the next legalization settles it.
-      set new_net [[sta::sta_to_db_pin [lindex $group 0]] getNet]
-      $new_net setSigType CLOCK
-      foreach iterm [$new_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          [$iterm getInst] setLocation [expr {round($x)}] [expr {round($y)}]
-          [$iterm getInst] setPlacementStatus PLACED
-        }
-      }
+      place_new_buffer [lindex $group 0] $x $y
       incr index
     }
   }

@@ -77,11 +77,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # Clock slew and balance
-# Pins over 0.16 ns at the slow corner, the SDC's 0.20 ns less room for the
-# routed wires, get buffers first. The register groups are then balanced to
+# Sinks across an SRAM stack from their driver are split off first (five in the
+# third rebuild's tree). Pins over 0.16 ns at the slow corner, the SDC's 0.20 ns
+# less room for the routed wires, get buffers next. The register groups are
+# then balanced to
 # within 0.25 ns of the latest, which leaves 0.10 ns of the 0.35 ns spread aimed
 # at for routing (doc/plan.rst, Clock tree).
 source [file join [file dirname [info script]] clock_balance.tcl]
+split_stack_crossings sg13g2_buf_8 clock_stack
+estimate_parasitics -placement
 for {set pass 1} {$pass <= 4} {incr pass} {
   if {![repair_clock_slew 0.16 sg13g2_buf_8 clock_slew_$pass]} break
   estimate_parasitics -placement
