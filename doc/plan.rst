@@ -669,8 +669,9 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the south centre and reaches 5,148 registers, 96% of them
-behind 186 clock gates, and the six SRAMs. The tree is built in three steps
-(``flow/cts_pre.tcl``, ``flow/cts_post.tcl``, ``flow/clock_balance.tcl``).
+behind 186 clock gates, and the six SRAMs. The tree is built
+(``flow/cts_pre.tcl``, ``flow/cts_post.tcl``, ``flow/clock_balance.tcl``)
+in four steps.
 
 1. Clock gates are split at the SRAMs. A gate whose registers lie on both
    sides of an SRAM (seven of them, the former's lane operands and lane 2's
@@ -680,9 +681,14 @@ behind 186 clock gates, and the six SRAMs. The tree is built in three steps
 2. The tree builder clusters at most eight registers within 40 um, and at
    most eight clock gates within 100 um, with buffers every 100 um. Left to
    itself it grouped gates up to 1,569 um apart.
-3. Any clock pin over 0.16 ns of slew at the slow corner gets a buffer at
+3. A clock sink across an SRAM stack from its driver, with both within the
+   stack's width, gets a buffer 10 um beside the end of the stack that the
+   way round passes. The placement estimate draws such a wire straight
+   across the SRAMs, while the router takes it round the stack.
+4. Any clock pin over 0.16 ns of slew at the slow corner gets a buffer at
    the centre of its slow neighbours, or halfway to them when they lie more
-   than 150 um from the driver, which also builds the trunk from the ``clk``
+   than 150 um from the driver (beside the stack's end when the wire
+   crosses one), which also builds the trunk from the ``clk``
    pin to the tree's root. The registers are then grouped by the clock net
    that reaches them, and every group whose mean arrival at the slow corner
    is more than 0.25 ns before the latest group gets a buffer between the net

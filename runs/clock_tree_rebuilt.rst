@@ -248,3 +248,40 @@ the flow, 8 threads) took the new source for lane 2 only::
 Slack after the tree step's repair was unchanged (slow setup -0.007 ns,
 fast hold +0.037 ns against +0.034 ns). The routed slew of the new lane 2
 wire is judged by the next rebuild.
+
+Clock wires across the lane SRAM stack
+--------------------------------------
+
+A test of the ECO with these two changes on ``full-3``'s routed database
+(``eco-6``, outside the flow, 6 threads, stopped in its second round) still
+left three clock pins over 0.20 ns after its first round. A short script
+listed them on the round's database and extraction::
+
+   eco1_clkbuf_411684/A                          0.210 ns  driver clkbuf_5_24_0_clk_regs at (1108, 567) um, pin at (1152, 282) um
+   u_lane2.u_lut.enable_q$_SDFF_PN0_/CLK         0.217 ns  driver eco1_clkbuf_211682 at (1458, 552) um
+   u_lane2.u_lut.u_macro/A_CLK                   0.474 ns  driver eco1_clkbuf_011680 at (1391, 541) um
+
+Each driver lies above the lane SRAM stack (y = 291 to 533 um) and each pin
+below it, both within the stack's width, so the wire runs round the stack.
+The placement estimate that the tree step works on draws these wires
+straight across the SRAMs, and the ECO's halfway buffer fell inside the
+stack and was legalized above it. A scan of ``full-3``'s tree-step database
+found five such sinks on three nets (``u_lane2.cand_valid``,
+``u_lane2.u_lut.enable_q``, ``read_pending_q`` and ``write_q``, and the
+tree buffer ``clkbuf_2_2_1_clk_regs``).
+
+The tree step now gives such sinks a buffer 10 um beside the end of the
+stack that the way round passes, here the west end at (1010, 412) um, since
+the lane SRAMs stand flush with the core's east edge. The clock slew repair
+puts its buffer there too instead of halfway when the wire crosses a stack.
+In a trial of the tree step on the ``full-3`` placement (``cts-7``)::
+
+   stack crossing: 3 pins of clknet_5_28_0_clk_regs by clock_stack_0 at (1010, 412) um
+   stack crossing: 1 pins of clknet_5_24_0_clk_regs by clock_stack_1 at (1010, 412) um
+   stack crossing: 1 pins of clknet_2_2_0_clk_regs by clock_stack_2 at (1010, 412) um
+
+The same scan then found no sink across a stack. On the placement estimate
+the five sinks now arrive up to 3.77 ns at the slow corner, against a mean
+of 2.66 ns, because the estimate sees the way round. Slack after the tree
+step's repair was slow setup -0.007 ns and fast hold +0.024 ns. The ECO
+moves late port registers such as ``u_lane2.cand_valid`` onto a nearby net.
