@@ -114,3 +114,40 @@ passed them on ``eco-5``), and moving those registers' clock undoes part of
 the round's hold repair. The next change is to buffer clock pins only in
 the first round, or only over the SDC's limit, and to keep the best round's
 database.
+
+Best round and clock buffers by round
+-------------------------------------
+
+The stage now keeps the best of the routed database and the rounds'
+outputs (``flow/eco_best.py``): fewest kinds of sign-off miss (setup, hold,
+clock pins over the SDC's 0.20 ns), then fewest slew and capacitance misses
+against the flow's limits, then the best worst slack. Each round writes
+these figures beside its database. Only the first round buffers clock pins
+over 0.18 ns; later rounds buffer pins over 0.20 ns only. The clock slew
+repair also places each new buffer where it means to (a single load pin had
+it left beside the driver) and, where the wire crosses an SRAM stack,
+beside the stack's end (:doc:`clock_tree_rebuilt`).
+
+``eco-7`` ran this stage on a copy of ``full-3``'s routed database, outside
+the flow, on 6 threads, with two rounds (``ECO_ROUNDS=2``). The database
+still carries ``full-3``'s tree, with the lane 2 SRAM clocked from above
+the stack. From ``timing_routed.txt`` and the choice::
+
+   round1 before misses setup 0 hold 1 slew 48 capacitance 1 clock_slew 3
+   round1 cells 279 nets 598 clock_buffers 5
+   round1 after fast setup_wns_ns 1.622 setup_tns_ns 0.00 hold_wns_ns 0.041 hold_tns_ns 0.00
+   round1 after misses setup 0 hold 0 slew 3 capacitance 0 clock_slew 2
+   round2 cells 14 nets 28 clock_buffers 2
+   round2 after slow setup_wns_ns 0.110 setup_tns_ns 0.00 hold_wns_ns 0.191 hold_tns_ns 0.00
+   round2 after fast setup_wns_ns 1.622 setup_tns_ns 0.00 hold_wns_ns 0.038 hold_tns_ns 0.00
+   round2 after misses setup 0 hold 0 slew 3 capacitance 0 clock_slew 0
+   eco_best:      routed: setup_wns 0.1259 hold_wns -0.0668 slew 48 capacitance 1 clock_slew 3
+   eco_best:      eco_round1: setup_wns 0.1095 hold_wns 0.0414 slew 3 capacitance 0 clock_slew 2
+   eco_best: best eco_round2: setup_wns 0.1102 hold_wns 0.0377 slew 3 capacitance 0 clock_slew 0
+
+The two pins left over 0.20 ns after the first round were the lane 2 SRAM's
+``A_CLK`` (0.289 ns) and ``u_lane2.cand_valid`` (0.251 ns), both fed from
+the new buffer beside the stack's west end, about 600 and 830 um of wire
+away; the second round's two buffers mended them and hold stayed met. The
+two rounds took 46 min 29 s on 6 threads. This is a test of the stage on
+an old database, not a sign-off result.
