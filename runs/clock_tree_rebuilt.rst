@@ -285,3 +285,53 @@ the five sinks now arrive up to 3.77 ns at the slow corner, against a mean
 of 2.66 ns, because the estimate sees the way round. Slack after the tree
 step's repair was slow setup -0.007 ns and fast hold +0.024 ns. The ECO
 moves late port registers such as ``u_lane2.cand_valid`` onto a nearby net.
+
+Feeding the far sinks from their own side
+-----------------------------------------
+
+In the release run (:doc:`release_1_0`) the buffer beside the stack's west
+end mended the clock slew at the five sinks, but three of them are port
+registers in lane 2's band, and their clock now runs down the west end and
+back east along the band. Sign-off's port skew failed on one of them::
+
+   fail port_skew/func/slow_1p08V_125C/clk: 1.1882 ns (at most 0.5), u_lane2.cand_valid$_SDFF_PN0_/CLK at 3.823, mean 2.634; 1 of 317 port registers over
+   fail port_skew/func/typ_1p20V_25C/clk: 0.73041 ns (at most 0.5), u_lane2.cand_valid$_SDFF_PN0_/CLK at 2.419, mean 1.689; 1 of 317 port registers over
+
+The five sinks are ungated, so any ungated tree buffer can clock them. A
+trial (``cts-9`` on, commit ``e671769`` on branch ``tree-sides``, not in
+release 1.0) gives each such group a buffer at its centre, fed from the
+nearest tree buffer on its side of the stack that has a free load and
+arrives no later than the present driver. The balance step then delays it
+into the window. The trial ran from the release run's placement, outside
+the flow, on 6 and then 7 threads, beside the release run::
+
+   stack feed: 3 pins of clknet_5_28_0_clk_regs by clock_feed_0 from delaybuf_35_clk, 208 um away
+   stack feed: 1 pins of clknet_5_24_0_clk_regs by clock_feed_1 from delaybuf_37_clk, 64 um away
+   stack feed: 1 pins of clknet_2_2_0_clk_regs by clock_feed_2 from delaybuf_39_clk, 54 um away
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (detour)
+     - trial (feed)
+   * - register arrival at slow after the tree step, placement estimate
+     - 2.580 to 3.768 ns, mean 2.662
+     - 2.586 to 3.244 ns, mean 2.670
+   * - after the tree step's repair, slow setup / fast hold
+     - -0.007 / +0.024 ns
+     - -0.005 / +0.037 ns
+   * - after global route's repair, slow setup / fast hold
+     - -0.065 / +0.051 ns
+     - +0.005 / +0.051 ns
+   * - detailed route violations
+     - 0
+     - 0
+   * - lane 2 registers among the ECO's late port registers (over 0.35 ns
+       at slow, first round)
+     - three, 1.23 to 1.24 ns, none movable
+     - none
+
+The trial's ECO and sign-off had not run when release 1.0 was recorded, so
+whether it passes port skew and keeps the clock slew limit at those pins
+is not known yet. It is the next change to the tree.
