@@ -198,7 +198,7 @@ The block's supply pins are vertical TopMetal1 straps, 5.0 um wide at a
 pitch of 100 um per net, with VDD and VSS 50 um apart (``flow/pdn.tcl``).
 They run the full height of the block, from y = 0 to 1217.16 um. There are
 18 of each net, VSS centred at x = 45.16 + 100 k um and VDD at
-x = 95.16 + 100 k um for k = 0 to 17, as the DEF of ``full-3`` has them.
+x = 95.16 + 100 k um for k = 0 to 17, as the DEF of the release run has them.
 Below TopMetal1 the block has its own grid (:doc:`plan`, Power grid).
 
 The chip feeds the block where its horizontal TopMetal2 straps cross the
@@ -344,7 +344,8 @@ have no arcs there, so the chip times test modes flat, with the netlist,
 the SPEF and the mode's stand-alone SDC. Each stand-alone SDC writes the
 block's port budgets as plain delays by corner. The checks that end
 ``make views`` (``view_pins``, ``view_timing`` and ``view_sdc``) and their
-results on ``full-2`` are in the run record *Hand-off views of full-2*.
+results in the release run are in :doc:`release`, and the run record
+*Hand-off views of full-2* shows each of them failing on a damaged view.
 A copy of a database can be given by name, for example
 ``make views VIEWS_ODB=DIR/6_final.odb VIEWS_GDS=DIR/6_final.gds
 VIEWS_SPEF_DIR=DIR VIEWS_DIR=OUT``.

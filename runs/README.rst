@@ -301,6 +301,51 @@ SRAMs in the core, from ``report_design_area``.
      - 0
      - 1,128,104, 54%
      - :doc:`eco_rounds`
+   * - place-11
+     - placement, repaired and legal
+     - 0.034
+     - 0.00
+     - -0.443 / -0.209
+     - 12.6% of tiles (placer)
+     - not routed
+     - 1,014,342, 48%
+     - :doc:`release_1_0`
+   * - cts-8
+     - clock tree, split gates, stack crossings, slew buffers, balance, repaired
+     - -0.007
+     - -0.01
+     - 0.113 / 0.024
+     - not routed
+     - not routed
+     - 1,109,786, 53%
+     - :doc:`release_1_0`
+   * - grt-6
+     - global route, repaired, antennas
+     - -0.065
+     - -0.11
+     - 0.139 / 0.051
+     - 0
+     - not routed
+     - 1,122,816, 53%
+     - :doc:`release_1_0`
+   * - route-5
+     - detailed route, antennas, fill
+     - -0.078
+     - -0.08
+     - 0.035 / -0.064
+     - 0
+     - 0
+     - 1,122,881, 53% before fill
+     - :doc:`release_1_0`
+   * - eco-8
+     - ECO, three rounds (the second kept), GDS
+     - 0.016
+     - 0.00
+     - 0.204 / 0.081
+     - 0
+     - 0
+     - see :doc:`release_1_0`
+     - :doc:`release_1_0`
 
 From ``place-9`` on, the stage scripts scale the wire capacitance by corner
 (``flow/rc.tcl``), so these rows are not comparable with the ones above them.
@@ -326,6 +371,16 @@ exception, and ``cts-5`` on was rebuilt. Stage times: synthesis 1 min 08 s,
 floorplan 17 s, placement 9 min 31 s, clock tree 2 min 37 s, global route
 13 min 47 s.
 
+``place-11`` to ``eco-8`` are the release run, from a clean clone of
+commit ``9e6d422`` (:doc:`release_1_0`). Its floorplan SDC keeps every
+exception of the flow mode, which names no flop any more, so placement was
+repaired against the right bounds (setup +0.034 ns, where ``place-10`` saw
+-4.414 ns from the lost ``-to``). The tree step adds the stack crossings
+and the SRAM clock sources on their pin side. ``cts-6`` and ``cts-7`` were
+trials of the tree step on the third rebuild's placement, and ``eco-6`` and
+``eco-7`` tests of the ECO stage on its routed database, all outside the
+flow (:doc:`clock_tree_rebuilt`, :doc:`eco_rounds`).
+
 ``place-7`` took 7 min 39 s from a clean build: synthesis 1 min 17 s, floorplan
 19 s and placement 6 min 03 s. ``cts-2`` took 1 min 40 s and ``grt-2`` 8 min 21 s,
 of which pin access 3 min 19 s and the repair hook 3 min 32 s. The rerun from
@@ -335,7 +390,10 @@ synthesis 1 min 16 s, floorplan 18 s, placement 10 min 05 s, clock tree
 
 Other records:
 
-- :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs.
+- :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs,
+  and :doc:`release_1_0` is the release run from a clean clone.
+- :doc:`power_release_1_0` gives the power of the release run at idle, 25% and full
+  load, at the typical and slow corners.
 - :doc:`eco_second` records the ECO with corner-scaled parasitics.
 - :doc:`pdn_metal5` explains why Metal5 straps run over the SRAMs only.
 - :doc:`check_floorplan_flipped` shows the floorplan check failing on a flipped SRAM.

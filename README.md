@@ -11,88 +11,87 @@ flat in IHP SG13G2 at 137.5 MHz, with six SRAM macros.
 
 ![tyne_mpa cells by unit](runs/units.png)
 
-Cells of the final layout of run `full-3`, coloured by unit over the SRAMs
-and pins (`make unit_picture`); `runs/clock_tree.png` shows its clock tree.
+Cells of the final layout of the release run, coloured by unit over the
+SRAMs and pins (`make unit_picture`); `runs/clock_tree.png` shows its clock
+tree.
 
 ## Status
 
-Not signed off: one hold endpoint misses by 8 ps, and two clock-tree pins
-(worst an SRAM clock pin) are over the clock-path slew limit. RTL freeze is declared
-at commit `f312119` and the outline is fixed: die 1825.92 x 1217.16 um
-(2,222,437 um2), core 1785.60 x 1179.36 um (`doc/plan.rst`, RTL freeze).
-The last whole sign-off run, `full-3` (`make signoff SIGNOFF_ARGS=--record`,
-`runs/signoff_third.rst`), ran on the GDS of the third rebuild: synthesis
-to placement from commit `c01bb0a`, the clock tree on from `af35617`, the
-ECO from `865816e`. It gave
+Release 1.0 (`doc/release.rst`) is not signed off: sign-off is OPEN on one
+register's port skew, which stands in `signoff/pending`. RTL freeze is
+declared at commit `f312119` and the outline is fixed: die 1825.92 x
+1217.16 um (2,222,437 um2), core 1785.60 x 1179.36 um (`doc/plan.rst`,
+RTL freeze). The figures below come from the release run (`runs/release_1_0.rst`):
+a clean clone of commit `9e6d422` with an empty `build/`, `make gds`,
+`make views`, then `make signoff SIGNOFF_ARGS=--record` after the views and
+the pending list had been committed (`68d7967`). It gave
 
-    SIGNOFF FAIL tyne_mpa (not signed off): 27 passed; failed: clocks, rebuilt; open: slack
+    SIGNOFF OPEN tyne_mpa (not signed off): 28 passed; open: clocks; not applicable: lock, frozen, levels, faults, record
 
-- `slack` is open on one row of `signoff/pending`: hold at the fast corner
-  misses by 0.008 ns on 1 of 10,918 endpoints (`u_lane2.u_lut.enable_q` to
-  the lane 2 SRAM's `A_MEN`), in every mode. The ECO's third round put it
-  there (`runs/eco_rounds.rst`).
-- `clocks` failed only because the pending row for port skew was stale:
-  port skew now passes at every corner, so the row was removed.
-- `rebuilt` failed because the committed views were those of `full-2`; the
-  views of `full-3` are committed now.
+- `clocks` is open on `u_lane2.cand_valid`, a port register clocked
+  1.188 ns after the mean register arrival at the slow corner and 0.730 ns
+  at the typical corner, against 0.5 ns; the other 316 port registers are
+  within it. Its ungated clock net was fed from above the lane SRAM stack,
+  and the buffer that the tree step now puts beside the stack's west end
+  takes its clock round the stack (`runs/release_1_0.rst`).
+- Everything else passes, hold included (+0.081 ns at the fast corner).
+  All eight own checks pass, the clock-path slew limit included (worst
+  0.176 ns).
+- `lock` had nothing to compare in the clone, which has no copy of the
+  locked limits beside it. `signoff lock` in the working checkout passed
+  (0 of 1 locked files missing or changed), and `make function`, part of
+  `make ci`, includes the `lock` check.
 
-With the pending list and views as committed, `signoff run --only
-lock,rebuilt,clocks,slack` on the same database gives PASS for lock,
-rebuilt and clocks and OPEN for slack on that one row
-(`runs/signoff_third.rst`). DRC (0 violations), LVS, routing, antennas,
-drop, power, electrical, setup in every mode, and every function and
-logic check pass. Seven of the eight own checks pass. Own check
-`clock_tree`, which holds every clock-tree pin to the SDC's clock-path
-limit of 0.20 ns at every corner and mode, finds two pins over it at the
-slow corner and one at the typical corner, worst the lane 2 SRAM's `A_CLK`
-at 0.298 ns; that miss is the second row of `signoff/pending`, so `make
-signoff` fails on it too.
+Closure (the clock tree, hold, slew and long nets, the grid, the flow
+constraints, test quality) is closed but for that one port register,
+whose best figure is this run's. The hand-off views, the power reports and
+the integration notes are done, and release 1.0 is recorded in
+`doc/release.rst`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| bit-exact against the model | every bench run passes on the RTL, the synthesized and the final netlist | `full-3` (`bench`, `gatesim`) |
-| one triplet per lane per cycle | 1.0 | `full-3`, bench `workload` |
-| latency at most 18 cycles | 17 cycles | `full-3`, every bench run |
-| core clock 7.27 ns, slow corner with 5% OCV, every mode | setup +0.122 ns | `full-3` (`slack`) |
-| hold, 50 ps uncertainty, fast corner | **-0.008 ns on 1 endpoint (pending)** | `full-3` (`slack`) |
-| configuration clock 25 ns, scan shift 40 ns | met in every mode | `full-3` (`slack`) |
-| port budgets (stations 3.3 ns, candidates 3.6 ns, overlap 4.7 ns, register port 10 ns) | met, from the mean clock arrival | `full-3` (`slack`, `sdc`) |
-| clocks | port registers within 0.5 ns of the mean at every corner; register clock slew within 150 ps typical; **2 clock-tree pins over the 0.20 ns clock-path limit at slow, worst the lane 2 SRAM's `A_CLK` at 0.298 ns (pending)**; register arrival 2.57 to 3.31 ns at slow (flow's extraction, `runs/clock_tree_rebuilt.rst`) | `full-3` (`clocks`), own check `clock_tree` |
-| utilization 52%, rectangle 1.5:1, outline frozen | 53.6% final; die 1825.92 x 1217.16 um, aspect 1.500 | `full-3` (`goals`), own check `utilization` |
-| about 32,000 placed cells | 36,575 logic cells (flops, gates, inverters, clock gates); 44,865 with repair buffers and the clock tree; 45,670 placed cells with antenna diodes and SRAMs, fill left out | `full-3` final report (`6_report.json`) |
-| at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops`, `full-3` |
-| power at full load | 116.19 mW at the typical corner (standard cells 89.83, of which clock tree 43.07; SRAMs 26.36), 95.81 mW at the slow corner; sign-off's `power` 116.49 mW | `make power` on `full-3` (`runs/power_full3.rst`), `full-3` (`power`) |
-| idle power at most 15% of full load | 11.07 mW, 12.3% of full-load standard-cell power (12.1% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
-| 25% load at most 40% of full load | 31.45 mW, 35.0% (35.1% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
-| static IR drop 3% per rail | VDD 0.15% (1.77 mV), VSS 0.14% (1.69 mV), fed at 108 points a rail | `full-3` (`ir`) |
-| grid on Metal5 and TopMetal1, TopMetal2 free | Metal5 straps over the cells and SRAMs; 0 TopMetal2 shapes | `full-3` (`grid`), own check `no_topmetal2` |
-| scan: nine chains shift | 9 of 9, 5,148 flops | own check `scan_shift`, `full-3` |
-| outputs known after reset | 6 of 6 | own check `four_state`, `full-3` |
-| mutants, coverage | 29 of 30 all (the survivor is equivalent, `doc/verification.rst`), 20 of 20 control; coverage passes | `full-3` (`mutants`, `coverage`) |
-| DRC, LVS, routing, antennas | 0 DRC violations, LVS clean, 0 router violations, 0 antenna violations | `full-3` |
+| bit-exact against the model | every bench run passes on the RTL, the synthesized and the final netlist | release run (`bench`, `gatesim`) |
+| one triplet per lane per cycle | 1.0 | release run, bench `workload` |
+| latency at most 18 cycles | 17 cycles | release run, every bench run |
+| core clock 7.27 ns, slow corner with 5% OCV, every mode | setup +0.016 ns | release run (`slack`) |
+| hold, 50 ps uncertainty, fast corner | +0.081 ns | release run (`slack`) |
+| configuration clock 25 ns, scan shift 40 ns | met in every mode | release run (`slack`) |
+| port budgets (stations 3.3 ns, candidates 3.6 ns, overlap 4.7 ns, register port 10 ns) | met, from the mean clock arrival | release run (`slack`, `sdc`) |
+| clocks | **port skew: `u_lane2.cand_valid` 1.188 ns after the mean at slow and 0.730 ns at typical, against 0.5 ns (pending)**, 0.498 ns at fast; the other 316 port registers within 0.5 ns at every corner; register clock slew at most 118.6 ps at typical (150 ps allowed); every clock-tree pin within the 0.20 ns clock-path limit at every corner and mode (worst 0.176 ns) | release run (`clocks`), own check `clock_tree` |
+| utilization 52%, rectangle 1.5:1, outline frozen | 53.6% final; die 1825.92 x 1217.16 um, aspect 1.500 | release run (`goals`), own check `utilization` |
+| about 32,000 placed cells | 36,575 logic cells (flops, gates, inverters, clock gates); 44,859 with repair buffers and the clock tree; 45,683 placed cells with antenna diodes and SRAMs, fill left out (sign-off's `placement` counts 45,677) | release run final report (`6_report.json`) |
+| at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops`, release run |
+| power at full load | 116.33 mW at the typical corner (standard cells 89.97, of which clock tree 43.21; SRAMs 26.36), 95.92 mW at the slow corner; sign-off's `power` 116.63 mW | `make power` on the release run (`runs/power_release_1_0.rst`), release run (`power`) |
+| idle power at most 15% of full load | 11.16 mW, 12.4% of full-load standard-cell power (12.2% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
+| 25% load at most 40% of full load | 31.56 mW, 35.1% (35.1% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
+| static IR drop 3% per rail | VDD 0.15% (1.77 mV), VSS 0.18% (2.13 mV), fed at 108 points a rail | release run (`ir`) |
+| grid on Metal5 and TopMetal1, TopMetal2 free | Metal5 straps over the cells and SRAMs; 0 TopMetal2 shapes | release run (`grid`), own check `no_topmetal2` |
+| scan: nine chains shift | 9 of 9, 5,148 flops | own check `scan_shift`, release run |
+| outputs known after reset | 6 of 6 | own check `four_state`, release run |
+| mutants, coverage | 29 of 30 all (the survivor is equivalent, `doc/verification.rst`), 20 of 20 control; lines 99.7%, branches 98.3% | release run (`mutants`, `coverage`) |
+| DRC, LVS, routing, antennas | 0 DRC violations, LVS clean, 0 router violations, 0 antenna violations | release run |
 
-Known weaknesses of `full-3`, each with its record:
+Known weaknesses, each with its record:
 
-- The ECO's later rounds buffer two or three clock pins between its own
-  0.18 ns and the SDC's 0.20 ns, which undoes part of their hold repair,
-  and the stage keeps the last round rather than the best
-  (`runs/eco_rounds.rst`).
-- The clock tree's register spread at the slow corner is 0.48 ns for all
-  but 12 registers and 0.74 ns for all, against an aim of 0.35 ns. The
-  ungated registers' tree still runs round the lane SRAM stack
-  (`runs/clock_tree_rebuilt.rst`).
-- The floorplan's SDC loses the `-to` of an exception whose flop scan
-  replacement has replaced; placement of `full-3` was repaired under such
-  a bound from `cfg_rst_n` before the flow mode dropped it
-  (`runs/README.rst`).
-- The release run from a clean checkout has not been made.
+- The register spread of the ungated clock tree at the slow corner is
+  wide: the five sinks across the lane SRAM stack arrive up to 1.2 ns after
+  the mean, and the aim of 0.35 ns for the spread was not met
+  (`runs/clock_tree_rebuilt.rst`). A trial that feeds such sinks from a
+  tree buffer on their own side of the stack is recorded there; it is not
+  in the release flow.
+- The ECO moves a late port register only onto a clock net of the same
+  gate with room within 100 um, and lane 2's band has none near
+  `u_lane2.cand_valid` (`runs/release_1_0.rst`).
+- Setup at the slow corner has 16 ps of margin after the ECO.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the pipeline, floorplan and
   clocking, and the derivation of the outline.
 - `doc/interface.rst`: ports, registers and ordering rules.
-- `doc/integration.rst`: what the chip must provide around the two instances.
+- `doc/integration.rst`: what the chip must provide around the two instances,
+  with the layout figures of the last run (`doc/layout_figures.rst`, generated).
+- `doc/release.rst`: the release notes of 1.0.
 - `doc/design_review.rst`: the review findings and their tests.
 - `doc/verification.rst`: the bench runs and the mutant results.
 - `runs/README.rst`: the table of flow runs and their records.
@@ -118,15 +117,16 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make views` | hand-off views in `build/views` and their checks: Liberty at each corner (a session each), LEF, netlists for simulation and for LVS, SPEF by corner, GDS and a stand-alone SDC for each mode |
 | `make power` | power at idle, 25% and full load at the typical and slow corners, split into standard cells, clock tree and SRAMs |
 | `make unit_picture`, `make clock_picture` | `runs/units.png` and `runs/clock_tree.png` from the final DEF |
+| `make layout_figures LAYOUT_RUN=LABEL` | `doc/layout_figures.rst`, the layout figures of the integration notes, from the sign-off report, the own checks and the committed views |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the GDS from scratch, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`) |
 
 `build/` holds every generated file. Runs use 8 threads by default
-(`NUM_CORES`). From a clean build, `make signoff` takes about three and a
-half hours: about 125 minutes to the GDS (of which the ECO's three rounds
-56 and detailed routing 38), 18 minutes of views, 53 minutes of sign-off
-on 12 cores (`SIGNOFF_CORES`, 45 minutes of it DRC) and about 15 minutes
-of own checks (`runs/signoff_third.rst`). `make views` runs before the
-sign-off, whose `rebuilt` check compares the committed views in `views/`
-with those just built, so views that changed must be committed before the
-sign-off run. Items that are not met yet stand in `signoff/pending`.
+(`NUM_CORES`). In the release run, from a clean clone, `make gds` took
+159 minutes (the ECO's three rounds 77, detailed routing 43, global
+routing 22), with other runs on the machine, `make views` 18 minutes, and
+`make signoff` 60 minutes, sign-off on 8 cores (DRC 50 min 35 s) and then the own checks (`runs/release_1_0.rst`). `make views` runs before
+the sign-off, whose `rebuilt` check compares the committed views in
+`views/` with those just built, so views that changed must be committed
+before the sign-off run. Items that are not met yet stand in
+`signoff/pending`.
