@@ -158,12 +158,12 @@ sinks round the stack. The check limits the slew, not the skew.
 What is open
 ------------
 
-Port skew of ``u_lane2.cand_valid`` is the one miss. Three attempts went at
-the clock of lane 2's band in this closure: the split clock gates at the
-SRAMs (``full-3``), the ECO's moves of late port registers (no clock net
-with room lies near this register), and the buffer beside the stack's end
-(this run), which mended the clock slew there and made the register late.
-A fourth, feeding the far sinks from a tree buffer on their own side, took
-the register off the ECO's list of late port registers in a trial to the
-routed database (:doc:`clock_tree_rebuilt`); it has not had an ECO or a
-sign-off run. Setup at the slow corner keeps 16 ps of margin.
+Port skew of ``u_lane2.cand_valid`` is the one miss, and this run's tree
+change caused it: ``full-3`` passed port skew at every corner (worst
+0.223 ns), while its clock slew and hold failed. The buffer beside the
+stack's end mended that clock slew and made the register late, and the
+ECO's moves of late port registers find no clock net with room near it.
+A further change, feeding the far sinks from a tree buffer on their own
+side, took the register off the ECO's list of late port registers in a
+trial to the routed database (:doc:`clock_tree_rebuilt`); it has not had
+an ECO or a sign-off run. Setup at the slow corner keeps 16 ps of margin.

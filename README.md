@@ -43,8 +43,9 @@ the pending list had been committed (`68d7967`). It gave
   `make ci`, includes the `lock` check.
 
 Closure (the clock tree, hold, slew and long nets, the grid, the flow
-constraints, test quality) is closed but for that one port register,
-whose best figure is this run's. The hand-off views, the power reports and
+constraints, test quality) is closed but for that one port register. Its
+miss comes from this run's change to the clock tree: `full-3` passed port
+skew (worst 0.223 ns) and missed hold and the clock-path slew limit. The hand-off views, the power reports and
 the integration notes are done, and release 1.0 is recorded in
 `doc/release.rst`.
 
