@@ -192,6 +192,81 @@ proc place_new_buffer {pin x y} {
   }
 }
 
+# Ungated clock sinks across an SRAM stack, fed from their own side
+# An ungated sink across a stack from its driver gets a buffer at the centre of
+# its far group, fed from the nearest given tree buffer on the group's side that
+# has a free load and arrives no later than the present driver. A detour round
+# the stack made such registers up to 1.25 ns late, too late for sign-off's port
+# skew; an early feed is pulled into the window by the balance step.
+proc feed_stack_crossings {sources buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set ::sram_stack_boxes [sram_stacks]
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver_xy [net_driver_xy $net]
+    if {![llength $driver_xy] || [clock_gate_of $net] ne "root"} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[llength [crossed_stack $driver_xy [lrange [$iterm getAvgXY] 1 2]]]} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $far {
+      lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $far]}]
+      set y [expr {$y + $pin_y / [llength $far]}]
+    }
+    set driver_arrival ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+    set best ""
+    foreach name $sources {
+      set source [$block findInst $name]
+      set out [[$source findITerm X] getNet]
+      if {$out eq "NULL" || [llength [$out getITerms]] > 8} continue
+      set source_xy [lrange [[$source findITerm X] getAvgXY] 1 2]
+      if {[llength [crossed_stack $source_xy [list $x $y]]]} continue
+      if {$driver_arrival ne "" && [get_property [get_pins $name/X] arrival_max_rise] > $driver_arrival} continue
+      set distance [expr {abs([lindex $source_xy 0] - $x) + abs([lindex $source_xy 1] - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_net $out
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "stack feed: no tree buffer on the far side for [llength $far] pins of [$net getName]"
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best_net
+    set new_net [odb::dbNet_create $block ${prefix}_net_$index]
+    $new_net setSigType CLOCK
+    [$buffer findITerm X] connect $new_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    set units [$block getDbUnitsPerMicron]
+    puts [format "stack feed: %d pins of %s by %s_%d from %s, %.0f um away" [llength $far] [$net getName] \
+      $prefix $index $best [expr {double($best_distance) / $units}]]
+    incr index
+  }
+  puts "stack feed: $index buffers"
+  return $index
+}
+
 # Clock sinks across an SRAM stack from their driver
 # The placement estimate draws such a wire straight across the SRAMs, while the
 # router takes it round the stack, up to 1 mm, which broke the clock slew limit

@@ -84,6 +84,9 @@ estimate_parasitics -placement
 # within 0.25 ns of the latest, which leaves 0.10 ns of the 0.35 ns spread aimed
 # at for routing (doc/plan.rst, Clock tree).
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] eco_clock.tcl]
+feed_stack_crossings [concat $upper $leaves] sg13g2_buf_8 clock_feed
+estimate_parasitics -placement
 split_stack_crossings sg13g2_buf_8 clock_stack
 estimate_parasitics -placement
 for {set pass 1} {$pass <= 4} {incr pass} {

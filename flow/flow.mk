@@ -32,7 +32,7 @@ define run_script
 endef
 
 # Scripts by stage, so that a later stage's change leaves the earlier ones standing
-CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl)
+CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl eco_clock.tcl)
 ROUTE_TCL = $(addprefix $(FLOW_MK_DIR)/,global_route_pre.tcl global_route_post.tcl)
 ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_clock.tcl extract.tcl)
 IMAGE_TCL = $(FLOW_MK_DIR)/image.tcl
