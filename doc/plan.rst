@@ -682,9 +682,17 @@ in four steps.
    most eight clock gates within 100 um, with buffers every 100 um. Left to
    itself it grouped gates up to 1,569 um apart.
 3. A clock sink across an SRAM stack from its driver, with both within the
-   stack's width, gets a buffer 10 um beside the end of the stack that the
-   way round passes. The placement estimate draws such a wire straight
-   across the SRAMs, while the router takes it round the stack.
+   stack's width, is taken off that wire. The placement estimate draws such
+   a wire straight across the SRAMs, while the router takes it round the
+   stack. Ungated sinks (on nets of the ``clk`` root, not behind a clock
+   gate) get a buffer at the centre of the far group, fed from the nearest
+   tree buffer on their own side of the stack that has a free load and
+   arrives no later than the present driver (``feed_stack_crossings``);
+   step 4 then delays them into the window. The remaining crossings get a
+   buffer 10 um beside the end of the stack that the way round passes
+   (``split_stack_crossings``). With the buffer at the stack's end alone,
+   lane 2's ungated registers above the stack were clocked up to 1.2 ns
+   after the mean, over sign-off's port skew.
 4. Any clock pin over 0.16 ns of slew at the slow corner gets a buffer at
    the centre of its slow neighbours, or halfway to them when they lie more
    than 150 um from the driver (beside the stack's end when the wire
