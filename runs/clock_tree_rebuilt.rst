@@ -332,6 +332,22 @@ the flow, on 6 and then 7 threads, beside the release run::
      - three, 1.23 to 1.24 ns, none movable
      - none
 
-The trial's ECO and sign-off had not run when release 1.0 was recorded, so
-whether it passes port skew and keeps the clock slew limit at those pins
-is not known yet. It is the next change to the tree.
+The trial's ECO and sign-off had not run when release 1.0 was recorded.
+They ran afterwards on the trial's routed database: ``make gds`` on 4
+threads (the ECO's three rounds, the first kept by ``flow/eco_best.py``),
+then ``signoff run --only clocks,slack,electrical`` with its own ``--out``
+on the GDS::
+
+   eco_best: best eco_round1: setup_wns 0.0254 hold_wns 0.0770 slew 1 capacitance 0 clock_slew 0
+   PASS  electrical   28 of 28 items passed, 229 s
+   PASS  clocks       24 of 24 items passed, 447 s
+   pass port_skew/func/slow_1p08V_125C/clk 0.22627 ns (at most 0.5), u_lane2.u_lut.write_data_q[31]$_DFF_P_/CLK at 2.865, mean 2.639; 0 of 317 port registers over
+   pass port_skew/func/typ_1p20V_25C/clk 0.14372 ns (at most 0.5), u_lane2.u_lut.write_data_q[31]$_DFF_P_/CLK at 1.834, mean 1.69; 0 of 317 port registers over
+   pass slew/func/typ_1p20V_25C 87.502 ps (at most 150), u_former.distance_q[29]$_DFF_P_/CLK; 0 of 5148 pins over
+
+``slack`` passed every setup and hold item (setup +0.025 ns at slow, hold
++0.077 ns at fast) and failed only on the trial branch's stale pending row
+for hold. Sign-off's clock skew figure fell from 1.350 ns (release run) to
+0.664 ns, and the register clock slew at typical from 118.6 to 87.5 ps. The
+step went into the flow (commit ``a544c2a``) and was rebuilt from a clean
+clone in the release 1.1 run.
