@@ -46,19 +46,19 @@ set_timing_derate -late -net_delay 1.05
 # reference pin does. Set tyne_corner to slow, typ or fast before reading this
 # file (a sign-off run's SIGNOFF_CORNER serves too); the default is slow.
 #   slow cfg_clk: u_cfg_port.cfg_rdata[0]$_SDFF_PP0_/CLK
-#   slow clk: u_lane2.g_seed_stage[14].stage_q[13]$_DFF_P_/CLK
+#   slow clk: u_regs.read_data_hold[0]$_DFF_P_/CLK
 #   typ cfg_clk: u_cfg_port.cfg_rdata[0]$_SDFF_PP0_/CLK
-#   typ clk: u_station2.base4_q[10]$_DFF_P_/CLK
+#   typ clk: u_regs.read_data_hold[0]$_DFF_P_/CLK
 #   fast cfg_clk: u_cfg_port.cfg_rdata[0]$_SDFF_PP0_/CLK
-#   fast clk: u_lane2.g_seed_stage[14].stage_q[12]$_DFF_P_/CLK
+#   fast clk: u_regs.read_data_hold[0]$_DFF_P_/CLK
 if {![info exists ::tyne_corner] && [info exists ::SIGNOFF_CORNER]} {
   regexp {^(slow|typ|fast)} $::SIGNOFF_CORNER -> ::tyne_corner
 }
 if {![info exists ::tyne_corner]} { set ::tyne_corner slow }
 switch -- $::tyne_corner {
-  slow { array set tyne_arrival {cfg_clk,late 0.8674 cfg_clk,early 0.7848 clk,late 2.9262 clk,early 2.6475} }
-  typ { array set tyne_arrival {cfg_clk,late 0.5552 cfg_clk,early 0.5023 clk,late 1.7220 clk,early 1.5580} }
-  fast { array set tyne_arrival {cfg_clk,late 0.3733 cfg_clk,early 0.3377 clk,late 1.3124 clk,early 1.1874} }
+  slow { array set tyne_arrival {cfg_clk,late 0.8622 cfg_clk,early 0.7801 clk,late 2.7186 clk,early 2.4597} }
+  typ { array set tyne_arrival {cfg_clk,late 0.5516 cfg_clk,early 0.4990 clk,late 1.7371 clk,early 1.5717} }
+  fast { array set tyne_arrival {cfg_clk,late 0.3705 cfg_clk,early 0.3352 clk,late 1.1959 clk,early 1.0820} }
   default { error "tyne_corner is one of slow, typ, fast, not $::tyne_corner" }
 }
 
