@@ -346,6 +346,69 @@ SRAMs in the core, from ``report_design_area``.
      - 0
      - see :doc:`release_1_0`
      - :doc:`release_1_0`
+   * - cts-9
+     - clock tree with the stack feed (trial on ``place-11``)
+     - -0.005
+     - -0.01
+     - 0.138 / 0.037
+     - not routed
+     - not routed
+     - 1,110,331, 53%
+     - :doc:`clock_tree_rebuilt`
+   * - eco-9
+     - ECO (trial, 4 threads, on the trial's routed database), GDS
+     - 0.025
+     - 0.00
+     - 0.207 / 0.077
+     - 0
+     - 0
+     - see :doc:`release_1_1`
+     - :doc:`clock_tree_rebuilt`
+   * - place-12
+     - placement, repaired and legal
+     - 0.034
+     - 0.00
+     - -0.443 / -0.209
+     - 12.6% of tiles (placer)
+     - not routed
+     - 1,014,342, 48%
+     - :doc:`release_1_1`
+   * - cts-10
+     - clock tree, split gates, stack feed, slew buffers, balance, repaired
+     - -0.005
+     - -0.01
+     - 0.138 / 0.037
+     - not routed
+     - not routed
+     - 1,110,331, 53%
+     - :doc:`release_1_1`
+   * - grt-7
+     - global route, repaired, antennas
+     - 0.005
+     - 0.00
+     - 0.167 / 0.051
+     - 0
+     - not routed
+     - 1,122,850, 53%
+     - :doc:`release_1_1`
+   * - route-6
+     - detailed route, antennas, fill
+     - -0.105
+     - -0.11
+     - 0.114 / -0.005
+     - 0
+     - 0
+     - 1,122,921, 53% before fill
+     - :doc:`release_1_1`
+   * - eco-10
+     - ECO, two rounds (the first kept), GDS
+     - 0.025
+     - 0.00
+     - 0.207 / 0.077
+     - 0
+     - 0
+     - see :doc:`release_1_1`
+     - :doc:`release_1_1`
 
 From ``place-9`` on, the stage scripts scale the wire capacitance by corner
 (``flow/rc.tcl``), so these rows are not comparable with the ones above them.
@@ -381,6 +444,14 @@ trials of the tree step on the third rebuild's placement, and ``eco-6`` and
 ``eco-7`` tests of the ECO stage on its routed database, all outside the
 flow (:doc:`clock_tree_rebuilt`, :doc:`eco_rounds`).
 
+``cts-9`` and ``eco-9`` are the trial of the stack feed on the release
+run's placement, outside the flow, with global and detailed route between
+them on 7 threads (:doc:`clock_tree_rebuilt`). ``place-12`` to ``eco-10``
+are the release 1.1 run, from a clean clone of commit ``a544c2a``, which has
+the stack feed in the tree step (:doc:`release_1_1`). Its placement equals
+``place-11``, and its tree, global route and detailed route gave the same
+timing files as the trial. Its sign-off run ended PASS.
+
 ``place-7`` took 7 min 39 s from a clean build: synthesis 1 min 17 s, floorplan
 19 s and placement 6 min 03 s. ``cts-2`` took 1 min 40 s and ``grt-2`` 8 min 21 s,
 of which pin access 3 min 19 s and the repair hook 3 min 32 s. The rerun from
@@ -391,9 +462,10 @@ synthesis 1 min 16 s, floorplan 18 s, placement 10 min 05 s, clock tree
 Other records:
 
 - :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs,
-  and :doc:`release_1_0` is the release run from a clean clone.
-- :doc:`power_release_1_0` gives the power of the release run at idle, 25% and full
-  load, at the typical and slow corners.
+  :doc:`release_1_0` is the release 1.0 run and :doc:`release_1_1` the
+  release 1.1 run, each from a clean clone.
+- :doc:`power_release_1_1` gives the power of the release 1.1 run at idle, 25% and full
+  load, at the typical and slow corners, and :doc:`power_release_1_0` that of release 1.0.
 - :doc:`eco_second` records the ECO with corner-scaled parasitics.
 - :doc:`pdn_metal5` explains why Metal5 straps run over the SRAMs only.
 - :doc:`check_floorplan_flipped` shows the floorplan check failing on a flipped SRAM.
