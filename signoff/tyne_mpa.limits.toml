@@ -99,3 +99,15 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+# Power and area recovery after release 1.1. Full-load power is sign-off's
+# figure on the sustained workload at the typical corner: 116.7 mW at release
+# 1.1, 43 mW of it in a clock tree built of sg13g2_buf_16 only. Placed cells
+# exclude fill: 45,655 at release 1.1, 5,776 of them tie cells, one per tied pin.
+[[goal]]
+figure = "power_mw"
+max = 100.0
+
+[[goal]]
+figure = "placed_cells"
+max = 42000
