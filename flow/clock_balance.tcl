@@ -4,7 +4,10 @@
 # are grouped by the clock net that reaches them, and a group whose mean arrival
 # at the slow corner lies more than the window before the latest registers gets
 # a buffer in front of its registers, one a pass, until it is inside. Late
-# groups are left as built, so insertion grows by at most one window.
+# groups are left as built, so insertion grows by at most one window. With a
+# size target, each new buffer is then sized to its load. With a launch margin,
+# an early group whose registers launch a path with less setup slack than the
+# window and the margin is left early.
 
 proc clock_register_groups {} {
   set groups {}
@@ -31,10 +34,27 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc balance_clock_tree {clock window buffer_cell passes} {
+# Worst setup slack of the paths that the registers of a group launch
+proc launch_slack {clock_pins} {
+  set worst 1e30
+  foreach pin $clock_pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launch_margin ""}} {
   set block [ord::get_db_block]
   set added 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
+    set new {}
     set groups [clock_register_groups]
     set arrivals {}
     dict for {name pins} $groups {
@@ -58,9 +78,22 @@ proc balance_clock_tree {clock window buffer_cell passes} {
     set earliest [lindex $weighted 0]
     puts [format "clock balance %s pass %d: groups %d, mean arrival %.3f to %.3f ns, 99th percentile %.3f ns" \
       $clock $pass [dict size $arrivals] $earliest [lindex $weighted end] $latest]
+    # A group whose registers launch a path with less setup slack than the
+    # window and the given margin stays early: a later clock there would take
+    # the slack of that path, such as a clock gate's enable across the die.
+    set held {}
+    if {$launch_margin ne ""} {
+      dict for {name arrival} $arrivals {
+        if {$arrival >= $latest - $window} continue
+        set slack [launch_slack [dict get $groups $name]]
+        if {$slack < $window + $launch_margin} {
+          lappend held $name
+        }
+      }
+    }
     set early 0
     dict for {name arrival} $arrivals {
-      if {$arrival >= $latest - $window} continue
+      if {$arrival >= $latest - $window || $name in $held} continue
       # A buffer between the net and its registers only, so that anything else
       # on the net, such as a lower buffer, keeps its arrival
       set pins [dict get $groups $name]
@@ -76,11 +109,30 @@ proc balance_clock_tree {clock window buffer_cell passes} {
       incr added
       insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $pins -location $location \
         -buffer_name clock_balance_$added -net_name clock_balance_net_$added
-      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      $new_net setSigType CLOCK
+      # insert_buffer may add a number to the name given: the new buffer is
+      # found as the driver of its registers' net.
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend new [$iterm getInst]
+        }
+      }
       incr early
+    }
+    if {[llength $held]} {
+      puts "clock balance $clock pass $pass: [llength $held] early groups held for their launch slack"
     }
     if {!$early} break
     estimate_parasitics -placement
+    # Each new buffer takes the smallest cell for its load (flow/clock_size.tcl)
+    # before the next pass reads the arrivals.
+    if {$size_target ne ""} {
+      foreach buffer $new {
+        size_clock_buffer $buffer $size_target
+      }
+      estimate_parasitics -placement
+    }
   }
   puts "clock balance $clock: $added buffers"
   return $added

@@ -5,9 +5,20 @@
 # 40 um at most and clock-gate clusters 100 um. Left to itself, the tree builder
 # grouped clock gates up to 1,569 um apart (CTS-0029), and their arrivals
 # spread over 0.77 ns at the slow corner.
+# The buffer list gives the tree builder the kit's buffers from sg13g2_buf_2 up
+# (it still builds sg13g2_buf_16 only). flow/clock_size.tcl then gives each tree
+# buffer at most CLOCK_SIZE_LEVELS levels above the leaves the smallest cell
+# whose pins stay within CLOCK_SIZE_SLEW at the slow corner.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
   -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 100
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  $(CTS_BUFFER_ARGS)
+CTS_BUFFER_ARGS ?= -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+export CLOCK_SIZE_SLEW ?= 0.12
+export CLOCK_SIZE_LEVELS ?= 1
+# Balance buffers leave early any group whose registers launch a path with less
+# setup slack than the balance window and this margin (flow/clock_balance.tcl).
+export CLOCK_BALANCE_LAUNCH_MARGIN ?= 0.05
 export PRE_CTS_TCL      = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/cts_post.tcl
 # Port budgets count from the mean clock arrival once the tree exists, so timing

@@ -82,9 +82,17 @@ estimate_parasitics -placement
 # less room for the routed wires, get buffers next. The register groups are
 # then balanced to
 # within 0.25 ns of the latest, which leaves 0.10 ns of the 0.35 ns spread aimed
-# at for routing (doc/plan.rst, Clock tree).
+# at for routing (doc/plan.rst, Clock tree). An early group whose registers
+# launch a path with less than the window and CLOCK_BALANCE_LAUNCH_MARGIN of
+# setup slack is left early.
+# Each step's new buffers start as sg13g2_buf_8 and are then sized to their
+# loads (flow/clock_size.tcl): the whole tree after the slew repair, the
+# balance and SRAM buffers as they are added.
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
+source [file join [file dirname [info script]] clock_size.tcl]
+set size_target $::env(CLOCK_SIZE_SLEW)
+size_clock_tree $size_target $::env(CLOCK_SIZE_LEVELS)
 feed_stack_crossings [concat $upper $leaves] sg13g2_buf_8 clock_feed
 estimate_parasitics -placement
 split_stack_crossings sg13g2_buf_8 clock_stack
@@ -93,7 +101,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {![repair_clock_slew 0.16 sg13g2_buf_8 clock_slew_$pass]} break
   estimate_parasitics -placement
 }
-balance_clock_tree clk 0.25 sg13g2_buf_4 4
+size_clock_tree $size_target $::env(CLOCK_SIZE_LEVELS)
+for {set pass 5} {$pass <= 8} {incr pass} {
+  if {![repair_clock_slew 0.16 sg13g2_buf_8 clock_slew_$pass]} break
+  estimate_parasitics -placement
+}
+balance_clock_tree clk 0.25 sg13g2_buf_4 4 $size_target $::env(CLOCK_BALANCE_LAUNCH_MARGIN)
 estimate_parasitics -placement
 
 # SRAM clock buffers
@@ -160,6 +173,10 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 global_connect
+estimate_parasitics -placement
+for {set index 0} {$index < [llength $::sram_clock_pins]} {incr index} {
+  size_clock_buffer [$block findInst sram_clkbuf_$index] $size_target
+}
 estimate_parasitics -placement
 
 set summary [open $::env(STAGE_DIR)/timing_cts.txt w]

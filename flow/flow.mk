@@ -32,7 +32,7 @@ define run_script
 endef
 
 # Scripts by stage, so that a later stage's change leaves the earlier ones standing
-CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl eco_clock.tcl)
+CTS_TCL   = $(addprefix $(FLOW_MK_DIR)/,cts_pre.tcl cts_post.tcl clock_balance.tcl eco_clock.tcl clock_size.tcl)
 ROUTE_TCL = $(addprefix $(FLOW_MK_DIR)/,global_route_pre.tcl global_route_post.tcl)
 ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_clock.tcl extract.tcl)
 IMAGE_TCL = $(FLOW_MK_DIR)/image.tcl
@@ -190,3 +190,20 @@ clean_flow:
 
 # The check scripts write their results beside the stage databases.
 export STAGE_DIR
+
+# Clock tree by level and cell type, with its power under the bench's SAIF
+# (scripts/clock_tree_table.tcl). The SAIFs are those that make power writes;
+# TREE_ACTIVITY = tree lets the clock and the gates' enables set the tree's
+# activity, for a database other than the one that the SAIFs were written on.
+TREE_ODB      ?= $(STAGE_DIR)/cts.odb
+TREE_SPEF     ?=
+TREE_ACTIVITY ?= tree
+TREE_SAIF_DIR ?= $(BUILD)/power
+TREE_OUT      ?= $(STAGE_DIR)/tree_table.txt
+.PHONY: tree-table
+tree-table:
+	TREE_ODB=$(TREE_ODB) TREE_SPEF=$(TREE_SPEF) TREE_ACTIVITY=$(TREE_ACTIVITY) TREE_OUT=$(TREE_OUT) \
+	  TREE_SAIFS="$(foreach run,workload idle quarter,$(run)=$(TREE_SAIF_DIR)/$(run).window.saif)" \
+	  openroad -no_init -no_splash -threads 1 -exit $(ROOT_DIR)/scripts/clock_tree_table.tcl > $(TREE_OUT).log 2>&1 || \
+	  { echo "clock_tree_table.tcl did not pass, see $(TREE_OUT).log"; exit 1; }
+	@cat $(TREE_OUT)

@@ -38,6 +38,12 @@ set plan(pins) {
   south {cfg_* clk rst_n scan_en test_mode scan_in* scan_out*}
 }
 
+# Shared tie cells (flow/tie_share.tcl)
+# A tie cell serves at most Liberty's default_max_fanout of pins, each within
+# the distance (x plus y, um) of the cell at the group's centre.
+set plan(tie_share_pins) 8
+set plan(tie_share_distance) 30.0
+
 # Scan chains
 # Chains 0 to 7 shift on clk and chain 8 on cfg_clk.
 set plan(chains) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 cfg_clk}

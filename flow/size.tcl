@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 
-  # The floorplan gives every load of a tie cell its own tie cell.
+  # The floorplan gives every load of a tie cell its own tie cell, and the
+  # outline is sized for them. flow/tie_share.tcl shares them after global
+  # placement; the count here stays, so that the outline stays the one of
+  # release 1.1 (doc/plan.rst, Outline).
   if {[string match sg13g2_tie* $name]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
