@@ -502,6 +502,9 @@ of them are tie cells: every flop of the kit has a reset pin, so each flop
 without a reset gets a ``sg13g2_tiehi`` of its own, and each tied SRAM test
 pin a ``sg13g2_tielo``.
 
+From release 1.2 the placement shares the tie cells (Power and size goals
+of release 1.2, below); the figures of this section are those of the sizing.
+
 One lane accounts for about 2,750 logic cells and 603 flops, so about 4,000
 placed cells with its ties. Two lanes would give about 36,400 placed cells
 and four about 44,500, against the plan's 32,000. Two lanes would come
@@ -511,6 +514,51 @@ third. Three lanes miss by 26% (8% without the tie cells), so ``LANES``
 stays at 3. The excess is registers (the Booth-digit product stage, the
 per-seed fields carried through the lane pipeline and the slot storage),
 not padding.
+
+Power and size goals of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.1 the limits add two goals: sign-off's full-load power
+(``power_mw``, the bench's sustained workload at the typical corner) at
+most 100.0 mW, and sign-off's placed cells (``placed_cells``, fill left
+out) at most 42,000. The RTL stays frozen and the bench and its cases are
+locked, so the logic, its activity and the SRAMs' power stay as they were;
+both goals must come from the tree and the tie cells, in the frozen
+outline.
+
+Power. Release 1.1 drew 116.67 mW in sign-off's ``power``. ``make power``
+on the same database split 116.37 mW into 26.36 mW of SRAMs and 90.02 mW of
+standard cells, of which OpenSTA's clock group, the tree's buffers and
+clock gates, drew 43.35 mW (``runs/power_release_1_1.rst``). The goal
+asks for at least 16.7 mW less, all of it from the tree: 38% of the tree's
+power. The table of the release 1.1 tree (``runs/clock_tree_power.rst``)
+puts 36.9 mW in 1,789 ``sg13g2_buf_16`` and 36.2 mW in the levels at and
+next to the leaves, where each buffer drives 3.25 sinks and 37.5 fF on
+average. By the kit's typical Liberty a rising edge costs about 0.075 pJ of
+internal energy in ``sg13g2_buf_16`` against 0.019 pJ in ``sg13g2_buf_4``
+and 0.010 pJ in ``sg13g2_buf_2``, and their inputs load the level above
+with 17.0, 3.7 and 2.6 fF. Leaves of the smallest cell that holds the build
+slew therefore cut the leaves' internal power by about four to seven times
+and the level above them's load by as much. The tree-stage estimate of the
+variants (``runs/clock_tree_power.rst``) gave 99.7 mW in total with the
+leaves sized and 97.3 mW with the level above them sized too, against
+116.4 mW for release 1.1's tree on the same estimate.
+
+Placed cells. Release 1.1 placed 45,655 cells in sign-off's count, 5,776 of
+them tie cells, one for each tied pin. The goal asks for at least 3,655
+fewer. A tie cell may serve up to Liberty's ``default_max_fanout`` of 8
+pins, and the tie output has no other electrical limit in the kit's
+Liberty (no timing arc, no capacitance limit). ``flow/tie_share.tcl``
+groups the tied pins after global placement, at most 8 pins a cell, each
+within 30 um (x plus y) of the cell at the group's centre: on release 1.1's
+global placement and on release 1.2's, 5,776 tie cells become 820
+(-4,956 cells, 41,920 um2 to 5,951 um2). With 20 um the same placement
+kept 1,148. That leaves room for the cells that the sized tree adds (its
+balance buffers grew from 394 to between 716 and 1,562 in the variants).
+
+Utilization falls with the tie cells, by about 36,000 um2 or 1.7 points of
+the 2,105,865 um2 core, within the own check's window of 49% to 55%
+(``plan(utilization)`` 52% with 3% either side).
 
 Floorplan
 ---------
@@ -702,6 +750,33 @@ in four steps.
    is more than 0.25 ns before the latest group gets a buffer between the net
    and its registers, one a pass, until it is within the window. This
    balances gated subtrees against ungated ones.
+
+From release 1.2 the tree's buffers are sized to their loads
+(``flow/clock_size.tcl``). The tree builder, given the kit's buffers from
+``sg13g2_buf_2`` to ``sg13g2_buf_16``, still builds ``sg13g2_buf_16`` only.
+Right after step 2, and again after the slew repair of step 4, each buffer
+up to ``CLOCK_SIZE_LEVELS`` levels above the leaves (one by default; a leaf
+drives a register, a clock gate or an SRAM) gets the smallest of
+``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that keeps every pin of its net
+within ``CLOCK_SIZE_SLEW``, 0.12 ns at the slow corner. That is below the
+build target of 0.16 ns, which leaves room for the slower input that a
+smaller driver gives its loads. The buffers are sized from the leaves up,
+one depth at a time with a new placement estimate after each, so that each
+driver sees its loads' new input capacitance; a second pass from the root
+down takes a size up wherever a pin is over the target again. The trunk
+above, a few buffers a level, keeps its ``sg13g2_buf_16``: sizing it too
+raised the mean register arrival to about 5.6 ns
+(``runs/clock_tree_power.rst``). The buffers that steps 3 and 4 add start
+as ``sg13g2_buf_8`` and are sized with the rest; each balance buffer and
+each SRAM clock buffer is sized to its load as it is added. A group of
+registers that launches a path with less setup slack than the balance
+window plus ``CLOCK_BALANCE_LAUNCH_MARGIN`` (0.05 ns) is left early by the
+balance step. With the leaves sized, the enable of lane 2's output clock
+gate missed setup by 0.19 ns at the tree stage, 0.16 ns of it from the
+balance buffer in front of the register that launches it. The ECO's clock
+buffers (below) stay ``sg13g2_buf_8``: the ECO times the extracted wires,
+and a new cell on a load drops its input net's parasitics, so sizing there
+would time that net without its wire.
 
 The SRAMs are clocked early on purpose. Each gets a buffer of its own from
 a tree buffer whose arrival is at least 0.7 ns before the mean register
