@@ -11,11 +11,20 @@ flat in IHP SG13G2 at 137.5 MHz, with six SRAM macros.
 
 ![tyne_mpa cells by unit](runs/units.png)
 
-Cells of the final layout of the release 1.1 run, coloured by unit over the
+Cells of the final layout of the release 1.2 run, coloured by unit over the
 SRAMs and pins (`make unit_picture`); `runs/clock_tree.png` shows its clock
 tree.
 
 ## Status
+
+Release 1.2 is under way: the flow of commit `d2cd6b7` shares the tie
+cells and sizes the clock tree's buffers to their loads (`doc/plan.rst`,
+Power and size goals of release 1.2). Its run from a clean clone measured
+97.584 mW (goal at most 100.0) and 41,746 placed cells (goal at most
+42,000) in a short sign-off run; `make power` gives 97.29 mW at full load
+(`runs/power_release_1_2.rst`, `runs/clock_tree_power.rst`). Its whole
+sign-off run is not yet recorded here. Until it is, the figures below are
+those of release 1.1.
 
 Release 1.1 (`doc/release.rst`) is signed off: the whole sign-off run of
 the release 1.1 run ended with the verdict PASS, `signoff/pending` is
