@@ -1,22 +1,82 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of ``tyne_mpa`` is the commit that records the release 1.1 run
-(:doc:`../runs/release_1_1`). The run started from a clean clone of commit
-``a544c2a`` with an empty ``build/`` and ran ``make gds`` and ``make
-views``. The views that it built were then committed with the emptied
-pending list as ``9567821``, which the clone pulled, and the whole
-sign-off (``signoff run signoff/tyne_mpa.toml -j 8 --record``) and
-``make own-checks`` ran on the same build. The commits after ``a544c2a``
-up to the release change only documents, records, pictures, the views and
-the pending list, so the flow of the release commit is the flow that made
-the layout.
+Release 1.2 of ``tyne_mpa`` is the commit that records the release 1.2 run
+(:doc:`../runs/release_1_2`). The run started from a clean clone of commit
+``d2cd6b7`` with an empty ``build/`` as ``make signoff
+SIGNOFF_ARGS=--record``, which built the GDS and the views; its sign-off
+was stopped after the ``rebuilt`` check failed on the views of release 1.1
+that were still committed. The views that it built were committed with the
+emptied pending list as ``92a4571``, which the clone pulled, and ``make
+signoff SIGNOFF_ARGS=--record`` was run again in the same clone, on the
+same build: ``SIGNOFF PASS``, and all eight own checks pass. The commits
+after ``d2cd6b7`` up to the release change only documents, records,
+pictures, the views and the pending list, so the flow of the release commit
+is the flow that made the layout.
 
-It differs from release 1.0 in one flow change: the clock tree step feeds
-ungated registers across an SRAM stack from a tree buffer on their own
-side (``feed_stack_crossings`` in ``flow/clock_balance.tcl``, doc/plan.rst,
-Clock tree), where release 1.0 took their clock round the stack and missed
-port skew.
+It differs from release 1.1 in the tie cells and the clock tree
+(doc/plan.rst, Power and size goals of release 1.2, and Clock tree), for
+the two goals that the limits added after release 1.1: full-load power at
+most 100.0 mW and at most 42,000 placed cells.
+
+- One tie cell now serves up to eight tied pins within 30 um of it
+  (``flow/tie_share.tcl``, after global placement): 820 tie cells where
+  release 1.1 had 5,776.
+- The tree's buffers up to one level above the leaves get the smallest of
+  ``sg13g2_buf_2`` to ``sg13g2_buf_16`` that keeps their pins within
+  0.12 ns at the slow corner (``flow/clock_size.tcl``), and so do the
+  balance and SRAM clock buffers; the balance step leaves early a group that
+  launches a path with little setup slack.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - tree buffers ``sg13g2_buf_16`` / ``_8`` / ``_4`` / ``_2``
+     - 1,789 / 42 / 394 / 0
+     - 218 / 136 / 785 / 2,175
+   * - tree cells with the 194 clock gates, levels
+     - 2,419, 25
+     - 3,508, 26
+   * - clock tree power at full load, typical (``make power``)
+     - 43.35 mW
+     - 24.54 mW
+   * - total power at full load (sign-off ``power``)
+     - 116.67 mW
+     - 97.58 mW (goal at most 100.0)
+   * - idle and quarter load, share of full-load standard-cell power (own
+       check, sign-off SPEF)
+     - 12.1%, 34.9%
+     - 11.2%, 34.9%
+   * - placed cells (sign-off ``placement``)
+     - 45,655
+     - 41,746 (goal at most 42,000)
+   * - tie cells
+     - 5,776
+     - 820
+   * - utilization (own check window 49% to 55%)
+     - 53.5%
+     - 49.7%
+   * - mean ``clk`` register arrival (insertion), slow
+     - 2.639 ns
+     - 2.900 ns
+   * - register arrival spread with the derate, slow (own check)
+     - 0.697 ns
+     - 0.641 ns
+   * - port skew, slow / typical / fast (0.5 ns allowed)
+     - 0.226 / 0.144 / 0.096 ns
+     - 0.344 / 0.204 / 0.108 ns
+   * - setup, slow corner
+     - +0.025 ns
+     - +0.036 ns
+   * - hold, fast corner
+     - +0.077 ns
+     - +0.072 ns
+   * - register clock slew at typical (150 ps allowed)
+     - 87.5 ps
+     - 112.6 ps
 
 Delivered
 ---------
@@ -36,7 +96,7 @@ large to commit and are rebuilt from the commit.
      - made by
    * - layout
      - ``tyne_mpa.gds``
-     - 50,065,230
+     - 49,929,474
      - a copy of the flow's ``6_final.gds``
    * - abstract: signal pins on their sides, obstructions on Metal1 to
        Metal5, VDD and VSS as the TopMetal1 straps, TopMetal2 free
@@ -45,37 +105,37 @@ large to commit and are rebuilt from the commit.
      - ``flow/views/physical.tcl``
    * - netlist for simulation and timing, without fill and antenna cells
      - ``tyne_mpa.v``
-     - 5,716,233
+     - 5,360,525
      - ``flow/views/physical.tcl``
    * - netlist for LVS, every cell with VDD and VSS
      - ``tyne_mpa_lvs.v``
-     - 12,229,933
+     - 11,986,901
      - ``flow/views/physical.tcl``
    * - Liberty at slow, typical and fast, each from a session of its own
        with an SDC without port drivers or loads
      - ``tyne_mpa_slow.lib``, ``tyne_mpa_typ.lib``, ``tyne_mpa_fast.lib``
        (committed)
-     - 297,007, 297,002, 297,007
+     - 297,005, 297,000, 297,005
      - ``flow/views/liberty.tcl``, ``flow/sdc/views.sdc``
    * - parasitics, slow (capacitance x 1.12), typical (nominal), fast
        (capacitance x 0.88)
      - ``tyne_mpa_slow.spef``, ``tyne_mpa_typ.spef``, ``tyne_mpa_fast.spef``
-     - 42,378,072, 42,388,667, 42,404,209
+     - 42,125,638, 42,135,605, 42,151,279
      - ``flow/extract.tcl``, ``flow/views/extract_typ.tcl``
    * - constraints of each mode, standing alone
      - ``tyne_mpa_func.sdc``, ``tyne_mpa_shift.sdc``,
        ``tyne_mpa_capture.sdc`` (committed)
-     - 8,095, 7,989, 8,081
+     - 8,127, 8,021, 8,113
      - ``flow/views/flatten_sdc.tcl``
 
 ``make views`` ends with three checks, each of which passed in the release
-1.1 run::
+1.2 run::
 
    view_pins: PASS: 383 signal pins and 2 supply pins in the LEF, compared with both netlists and 385 GDS labels; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
-   view_timing: PASS: 4524 figures at slow, typ, fast, against 0.5 ps plus the port net's delay (largest against its bar: slow cand_data[89] fall clock to output early: 0.30 ps of 0.67)
+   view_timing: PASS: 4524 figures at slow, typ, fast, against 0.5 ps plus the port net's delay (largest against its bar: slow scan_out[0] rise clock to output early: 0.25 ps of 0.65)
    view_sdc: PASS: 6930 port and clock slacks of 9 modes and corners, against 0.2 ps (largest difference 0.10 ps)
 
-The LEF came out byte-equal to release 1.0's; the Liberty and SDC views
+The LEF came out byte-equal to release 1.1's; the Liberty and SDC views
 changed with the clock tree. Each Liberty view is written in an OpenROAD
 session with only its own corner loaded (``flow/views.mk``), so the fast
 view carries the fast corner's clock-to-output.
@@ -83,51 +143,71 @@ view carries the fast corner's clock-to-output.
 What the chip must provide around the block, and the figures of this
 layout that it needs, are in :doc:`integration`. ``make power`` gives power
 at idle, 25% and full load on the simulation netlist and the SPEF
-(:doc:`../runs/power_release_1_1`).
+(:doc:`../runs/power_release_1_2`).
 
 Sign-off
 --------
 
-The sign-off run of release 1.1 (:doc:`../runs/release_1_1`) ended with
-the verdict PASS: every check passed, and ``frozen``, ``levels``,
-``faults`` and ``record`` had nothing to judge. ``lock`` compared the
-locked limits and passed. Setup +0.025 ns at the slow corner, hold
-+0.077 ns at the fast corner, port skew at most 0.226 ns (0.5 ns allowed),
-register clock slew 87.5 ps at typical (150 ps allowed), DRC 0
-violations, LVS clean, routing and antennas clean, drop VDD 0.16% and VSS
-0.12%, power 116.67 mW, and the locked goals on the outline. All eight own
-checks pass. ``signoff/pending`` is empty, and ``runs/signoff.csv`` holds
-the figures of this run.
+The release sign-off (:doc:`../runs/release_1_2`) printed::
+
+   SIGNOFF PASS tyne_mpa: 30 passed; not applicable: frozen, levels, faults, record
+
+Every check passed, and ``frozen``, ``levels``, ``faults`` and ``record``
+had nothing to judge. ``lock`` compared the locked limits and passed, and
+``goals`` passed with ``power_mw`` 97.584 mW (at most 100.0) and
+``placed_cells`` 41,746 (at most 42,000). Setup +0.036 ns at the slow
+corner, hold +0.072 ns at the fast corner, port skew at most 0.344 ns
+(0.5 ns allowed), register clock slew 112.6 ps at typical (150 ps allowed),
+DRC 0 violations, LVS clean, routing and antennas clean, drop VDD 0.12%
+and VSS 0.09%. All eight own checks pass. ``signoff/pending`` is empty,
+and ``runs/signoff.csv`` holds the figures of this run.
 
 Known weaknesses:
 
-- The register arrival spread at the slow corner is 0.697 ns with the 5%
-  derate (own check ``clock_tree``), against the 0.35 ns aimed at in
-  doc/plan.rst, Clock tree. The latest register, ``u_former.pair_valid_q9[9]``,
-  is one that the ECO could not move for want of a clock net with room
-  within 100 um.
-- Setup at the slow corner keeps 25 ps of margin.
+- The register arrival spread at the slow corner is 0.641 ns with the 5%
+  derate (own check ``clock_tree``; release 1.1 0.697 ns), against the
+  0.35 ns aimed at in doc/plan.rst, Clock tree.
+- Port skew at the slow corner rose to 0.344 ns (release 1.1 0.226 ns) of
+  the 0.5 ns allowed; the worst port register, ``u_overlap.in_valid_q``,
+  is early, and why was not traced.
+- Insertion at the slow corner rose from 2.639 to 2.900 ns. The tree
+  builder's 25 levels, with delay chains in its trunk, were kept; reducing
+  them was not attempted.
+- Setup at the slow corner keeps 36 ps of margin, hold at the fast corner
+  72 ps.
+- Utilization is 49.7%, 0.7 points inside the own check's window of 49% to
+  55%.
+- The ECO's clock buffers stay ``sg13g2_buf_8`` (one in this run): sizing
+  them on the routed database with ``replace_cell`` would drop the
+  extracted parasitics of their input nets.
 - The ECO moves a late port register only onto a clock net of the same
   gate with room within 100 um.
 
 Run times
 ---------
 
-From a clean clone on 8 threads, with the ECO and short sign-off run of
-the trial in :doc:`../runs/clock_tree_rebuilt` (4 threads) beside it for
-its first two hours:
-``make gds`` 138 min 07 s (synthesis 1 min 16 s, floorplan 16 s, placement
-9 min 31 s, clock tree 3 min 34 s, global route 20 min 02 s, detailed
-route 52 min 32 s, ECO 47 min 43 s in two rounds, GDS 3 min 13 s), ``make
-views`` 18 min 18 s, the sign-off run 51 min 53 s on 8 cores (DRC nearly
-all of it), ``make own-checks`` 9 min 48 s, and ``make power`` about 10
-minutes on 2 jobs.
+From a clean clone on 8 threads, with a second clean clone (leaves-only
+sizing, :doc:`../runs/clock_tree_power`) running beside it until the GDS:
+``make gds`` 115 min 39 s (synthesis 47 s, floorplan 10 s, placement
+7 min 21 s, clock tree 10 min 35 s, global route 12 min 20 s, detailed
+route 42 min 51 s, ECO 39 min 07 s in two rounds, GDS 2 min 26 s), ``make
+views`` 15 min 40 s, and the release ``make signoff`` (views' checks, the
+sign-off on 6 cores with DRC 43 min of it, and the own checks) 51 min 01 s.
+``make power`` on 4 jobs ran beside the sign-off.
+
+Release 1.1
+-----------
+
+Release 1.1 (:doc:`../runs/release_1_1`, tag ``release-1.1``), from commit
+``a544c2a``, ended SIGNOFF PASS with 116.67 mW and 45,655 placed cells,
+before the two goals of this release were set. Its views and figures are
+superseded by this release.
 
 Release 1.0
 -----------
 
-Release 1.0 (:doc:`../runs/release_1_0`, tag ``release-1.0``) was built the
-same way from commit ``9e6d422`` and ended SIGNOFF OPEN on the port skew of
+Release 1.0 (:doc:`../runs/release_1_0`, tag ``release-1.0``) was built
+from a clean clone of commit ``9e6d422`` and ended SIGNOFF OPEN on the port skew of
 one register, ``u_lane2.cand_valid`` (1.188 ns after the mean at the slow
 corner, 0.730 ns at typical), whose clock the tree step took round the lane
 SRAM stack. Its views and figures are superseded by this release.

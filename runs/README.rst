@@ -409,6 +409,87 @@ SRAMs in the core, from ``report_design_area``.
      - 0
      - see :doc:`release_1_1`
      - :doc:`release_1_1`
+   * - place-13
+     - placement with shared tie cells, repaired and legal
+     - 0.027
+     - 0.00
+     - -0.429 / -0.205
+     - 12.6% of tiles (placer)
+     - not routed
+     - 978,400, 46%
+     - :doc:`release_1_2`
+   * - cts-11
+     - clock tree sized one level above the leaves (B), balance with launch slack, repaired
+     - -0.052
+     - -0.05
+     - 0.161 / 0.041
+     - not routed
+     - not routed
+     - 1,030,744, 49%
+     - :doc:`release_1_2`
+   * - grt-8
+     - global route, repaired, antennas
+     - -0.036
+     - -0.04
+     - 0.114 / 0.045
+     - 0
+     - not routed
+     - 1,044,243, 50%
+     - :doc:`release_1_2`
+   * - route-7
+     - detailed route, antennas, fill
+     - 0.005
+     - 0.00
+     - 0.032 / -0.028
+     - 0
+     - 0
+     - 1,044,298, 50% before fill
+     - :doc:`release_1_2`
+   * - eco-11
+     - ECO, two rounds (the first kept), GDS
+     - 0.036
+     - 0.00
+     - 0.196 / 0.072
+     - 0
+     - 0
+     - see :doc:`release_1_2`
+     - :doc:`release_1_2`
+   * - cts-12
+     - clock tree sized at the leaves only (A), otherwise as cts-11
+     - -0.075
+     - -0.08
+     - 0.156 / 0.048
+     - not routed
+     - not routed
+     - 1,034,313, 49%
+     - :doc:`clock_tree_power`
+   * - grt-9
+     - global route, repaired, antennas
+     - -0.018
+     - -0.03
+     - 0.192 / 0.049
+     - 0
+     - not routed
+     - 1,047,268, 50%
+     - :doc:`clock_tree_power`
+   * - route-8
+     - detailed route, antennas, fill
+     - 0.009
+     - 0.00
+     - 0.109 / 0.007
+     - 0
+     - 0
+     - 1,047,322, 50% before fill
+     - :doc:`clock_tree_power`
+   * - eco-12
+     - ECO, one round that fixed (the second found nothing), GDS
+     - 0.099
+     - 0.00
+     - 0.208 / 0.068
+     - 0
+     - 0
+     - power 100.056 mW, over the goal
+     - :doc:`clock_tree_power`
 
 From ``place-9`` on, the stage scripts scale the wire capacitance by corner
 (``flow/rc.tcl``), so these rows are not comparable with the ones above them.
@@ -452,6 +533,17 @@ the stack feed in the tree step (:doc:`release_1_1`). Its placement equals
 ``place-11``, and its tree, global route and detailed route gave the same
 timing files as the trial. Its sign-off run ended PASS.
 
+``place-13`` to ``eco-11`` are the release 1.2 run, from a clean clone of
+commit ``d2cd6b7`` (:doc:`release_1_2`): tie cells shared after global
+placement, and the tree's buffers up to one level above the leaves sized to
+their loads. ``cts-12`` to ``eco-12`` ran beside it from a second clean
+clone of the same commit with ``CLOCK_SIZE_LEVELS`` 0 (leaves only); its
+placement equals ``place-13``. Its power came out just over the goal, so
+it was not taken (:doc:`clock_tree_power`). The tree-stage variants that
+chose between them ran ``make cts`` alone on ``place-13``'s database and
+are in :doc:`clock_tree_power`. In both runs ``route`` rows give the routed
+database's figures as the ECO's first round read them (extracted wires).
+
 ``place-7`` took 7 min 39 s from a clean build: synthesis 1 min 17 s, floorplan
 19 s and placement 6 min 03 s. ``cts-2`` took 1 min 40 s and ``grt-2`` 8 min 21 s,
 of which pin access 3 min 19 s and the repair hook 3 min 32 s. The rerun from
@@ -464,6 +556,11 @@ Other records:
 - :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs,
   :doc:`release_1_0` is the release 1.0 run and :doc:`release_1_1` the
   release 1.1 run, each from a clean clone.
+- :doc:`release_1_2` records the release 1.2 run, from a clean clone.
+- :doc:`power_release_1_2` gives the power of the release 1.2 run at idle, 25% and full
+  load, at the typical and slow corners.
+- :doc:`clock_tree_power` tabulates the clock tree of release 1.1 by level and cell with
+  its power, and records the tree variants and the tree of release 1.2.
 - :doc:`power_release_1_1` gives the power of the release 1.1 run at idle, 25% and full
   load, at the typical and slow corners, and :doc:`power_release_1_0` that of release 1.0.
 - :doc:`eco_second` records the ECO with corner-scaled parasitics.

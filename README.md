@@ -17,74 +17,73 @@ tree.
 
 ## Status
 
-Release 1.2 is under way: the flow of commit `d2cd6b7` shares the tie
-cells and sizes the clock tree's buffers to their loads (`doc/plan.rst`,
-Power and size goals of release 1.2). Its run from a clean clone measured
-97.584 mW (goal at most 100.0) and 41,746 placed cells (goal at most
-42,000) in a short sign-off run; `make power` gives 97.29 mW at full load
-(`runs/power_release_1_2.rst`, `runs/clock_tree_power.rst`). Its whole
-sign-off run is not yet recorded here. Until it is, the figures below are
-those of release 1.1.
+Release 1.2 (`doc/release.rst`) is signed off: the release sign-off of the
+release 1.2 run printed `SIGNOFF PASS tyne_mpa: 30 passed; not applicable:
+frozen, levels, faults, record`, `signoff/pending` is empty, and all eight
+own checks pass. It meets the two goals that the limits added after
+release 1.1: full-load power 97.58 mW (at most 100.0) and 41,746 placed
+cells (at most 42,000). RTL freeze is declared at commit `f312119` and the
+outline is fixed: die 1825.92 x 1217.16 um (2,222,437 um2), core 1785.60 x
+1179.36 um (`doc/plan.rst`, RTL freeze).
 
-Release 1.1 (`doc/release.rst`) is signed off: the whole sign-off run of
-the release 1.1 run ended with the verdict PASS, `signoff/pending` is
-empty, and all eight own checks pass. RTL freeze is declared at commit
-`f312119` and the outline is fixed: die 1825.92 x 1217.16 um
-(2,222,437 um2), core 1785.60 x 1179.36 um (`doc/plan.rst`, RTL freeze).
-The figures below come from the release 1.1 run (`runs/release_1_1.rst`):
-a clean clone of commit `a544c2a` with an empty `build/`, `make gds`,
-`make views`, then, after the views and the emptied pending list had been
-committed (`9567821`) and pulled into the clone, `signoff run
-signoff/tyne_mpa.toml -j 8 --record` and `make own-checks`, the two
-commands of `make signoff`'s recipe. Its `report.json` gives the verdict
-PASS: every check passed, and `frozen`, `levels`, `faults` and `record`
-had nothing to judge (N/A). `lock` compared the locked limits and passed.
-The run's figures are in `runs/signoff.csv`.
+The figures below come from the release 1.2 run (`runs/release_1_2.rst`):
+a clean clone of commit `d2cd6b7` with an empty `build/`, where `make
+signoff SIGNOFF_ARGS=--record` built the GDS and the views; its sign-off
+was stopped once `rebuilt` had failed on the release 1.1 views still
+committed. The new views and the emptied pending list were committed
+(`92a4571`) and pulled into the clone, and `make signoff
+SIGNOFF_ARGS=--record` ran again there on the same build (console log
+`runs/release_1_2_console.log`). The run's figures are in
+`runs/signoff.csv`.
 
-Closure (the clock tree, hold, slew and long nets, the grid, the flow
-constraints, test quality) is closed. Release 1.0 (`runs/release_1_0.rst`)
-had missed port skew on one register whose clock the tree step took round
-the lane SRAM stack; the tree step now feeds such registers from their own
-side (`doc/plan.rst`, Clock tree; `runs/clock_tree_rebuilt.rst`). The
-hand-off views, the power reports and the integration notes are done.
+Release 1.2 shares the tie cells (one for up to eight pins within 30 um,
+820 where release 1.1 placed 5,776) and sizes the clock tree's buffers up
+to one level above the leaves to their loads (`doc/plan.rst`, Power and
+size goals of release 1.2, and Clock tree; `runs/clock_tree_power.rst`).
+The clock tree draws 24.54 mW at full load where release 1.1's drew 43.35.
 
 | target (specification) | measured | run |
 |---|---|---|
-| bit-exact against the model | every bench run passes on the RTL, the synthesized and the final netlist | release 1.1 run (`bench`, `gatesim`) |
-| one triplet per lane per cycle | 1.0 | release 1.1 run, bench `workload` |
-| latency at most 18 cycles | 17 cycles | release 1.1 run, every bench run |
-| core clock 7.27 ns, slow corner with 5% OCV, every mode | setup +0.025 ns | release 1.1 run (`slack`) |
-| hold, 50 ps uncertainty, fast corner | +0.077 ns | release 1.1 run (`slack`) |
-| configuration clock 25 ns, scan shift 40 ns | met in every mode | release 1.1 run (`slack`) |
-| port budgets (stations 3.3 ns, candidates 3.6 ns, overlap 4.7 ns, register port 10 ns) | met, from the mean clock arrival | release 1.1 run (`slack`, `sdc`) |
-| clocks | port registers within 0.226 / 0.144 / 0.096 ns of the mean `clk` arrival at slow / typical / fast (0.5 ns allowed), 317 of 317; register clock slew at most 87.5 ps at typical (150 ps allowed); every clock-tree pin within the 0.20 ns clock-path limit at every corner and mode (worst 0.150 ns) | release 1.1 run (`clocks`), own check `clock_tree` |
-| utilization 52%, rectangle 1.5:1, outline frozen | 53.5% final; die 1825.92 x 1217.16 um, aspect 1.500 | release 1.1 run (`goals`), own check `utilization` |
-| about 32,000 placed cells | 36,575 logic cells (flops, gates, inverters, clock gates); 44,843 with repair buffers and the clock tree; 45,661 placed cells with antenna diodes and SRAMs, fill left out (sign-off's `placement` counts 45,655) | release 1.1 run final report (`6_report.json`) |
-| at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops`, release 1.1 run |
-| power at full load | 116.37 mW at the typical corner (standard cells 90.02, of which clock tree 43.35; SRAMs 26.36), 95.93 mW at the slow corner; sign-off's `power` 116.67 mW | `make power` on the release 1.1 run (`runs/power_release_1_1.rst`), release 1.1 run (`power`) |
-| idle power at most 15% of full load | 10.93 mW, 12.1% of full-load standard-cell power (11.9% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
-| 25% load at most 40% of full load | 31.40 mW, 34.9% (34.9% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
-| static IR drop 3% per rail | VDD 0.16% (1.87 mV), VSS 0.12% (1.48 mV), fed at 108 points a rail | release 1.1 run (`ir`) |
-| grid on Metal5 and TopMetal1, TopMetal2 free | Metal5 straps over the cells and SRAMs; 0 TopMetal2 shapes | release 1.1 run (`grid`), own check `no_topmetal2` |
-| scan: nine chains shift | 9 of 9, 5,148 flops | own check `scan_shift`, release 1.1 run |
-| outputs known after reset | 6 of 6 | own check `four_state`, release 1.1 run |
-| mutants, coverage | 29 of 30 all (the survivor is equivalent, `doc/verification.rst`), 20 of 20 control; lines 99.7%, branches 98.3% | release 1.1 run (`mutants`, `coverage`) |
-| DRC, LVS, routing, antennas | 0 DRC violations, LVS clean, 0 router violations, 0 antenna violations | release 1.1 run |
+| bit-exact against the model | every bench run passes on the RTL, the synthesized and the final netlist | release 1.2 run (`bench`, `gatesim`) |
+| one triplet per lane per cycle | 1.0 | release 1.2 run, bench `workload` |
+| latency at most 18 cycles | 17 cycles | release 1.2 run, every bench run |
+| core clock 7.27 ns, slow corner with 5% OCV, every mode | setup +0.036 ns | release 1.2 run (`slack`) |
+| hold, 50 ps uncertainty, fast corner | +0.072 ns | release 1.2 run (`slack`) |
+| configuration clock 25 ns, scan shift 40 ns | met in every mode | release 1.2 run (`slack`) |
+| port budgets (stations 3.3 ns, candidates 3.6 ns, overlap 4.7 ns, register port 10 ns) | met, from the mean clock arrival | release 1.2 run (`slack`, `sdc`) |
+| clocks | port registers within 0.344 / 0.204 / 0.108 ns of the mean `clk` arrival at slow / typical / fast (0.5 ns allowed), 317 of 317; register clock slew at most 112.6 ps at typical (150 ps allowed); every clock-tree pin within the 0.20 ns clock-path limit at every corner and mode (worst 0.157 ns) | release 1.2 run (`clocks`), own check `clock_tree` |
+| utilization 52%, rectangle 1.5:1, outline frozen | 49.7% final; die 1825.92 x 1217.16 um, aspect 1.500 | release 1.2 run (`goals`), own check `utilization` |
+| placed cells at most 42,000 (goal of release 1.2) | 41,746 (sign-off `placement`), 820 of them tie cells | release 1.2 run (`goals`) |
+| at least 90% of flops behind clock gates | 96.3% of 5,148 | own check `gated_flops`, release 1.2 run |
+| power at full load at most 100.0 mW (goal of release 1.2) | sign-off's `power` 97.58 mW; `make power` 97.29 mW at the typical corner (standard cells 70.93, of which clock tree 24.54; SRAMs 26.36), 80.94 mW at the slow corner | release 1.2 run (`power`, `goals`), `make power` on it (`runs/power_release_1_2.rst`) |
+| idle power at most 15% of full load | 7.93 mW, 11.2% of full-load standard-cell power (10.9% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
+| 25% load at most 40% of full load | 24.76 mW, 34.9% (34.9% slow) | own check `power_ratios` on the sign-off SPEF, `make power` |
+| static IR drop 3% per rail | VDD 0.12% (1.47 mV), VSS 0.09% (1.10 mV), fed at 108 points a rail | release 1.2 run (`ir`) |
+| grid on Metal5 and TopMetal1, TopMetal2 free | Metal5 straps over the cells and SRAMs; 0 TopMetal2 shapes | release 1.2 run (`grid`), own check `no_topmetal2` |
+| scan: nine chains shift | 9 of 9, 5,148 flops | own check `scan_shift`, release 1.2 run |
+| outputs known after reset | 6 of 6 | own check `four_state`, release 1.2 run |
+| mutants, coverage | 29 of 30 all (the survivor is equivalent, `doc/verification.rst`), 20 of 20 control; lines 99.7%, branches 98.3% | release 1.2 run (`mutants`, `coverage`) |
+| DRC, LVS, routing, antennas | 0 DRC violations, LVS clean (133,033 instances), 0 router violations, 0 antenna violations | release 1.2 run |
 
 Known weaknesses, each with its record:
 
-- The register arrival spread at the slow corner is 0.697 ns with the 5%
-  derate (own check `clock_tree`), against the 0.35 ns aimed at in
-  `doc/plan.rst`, Clock tree. The latest register,
-  `u_former.pair_valid_q9[9]`, is one that the ECO could not move
-  (`runs/release_1_1.rst`).
+- The register arrival spread at the slow corner is 0.641 ns with the 5%
+  derate (own check `clock_tree`; 0.697 ns in release 1.1), against the
+  0.35 ns aimed at in `doc/plan.rst`, Clock tree.
+- Port skew at the slow corner is 0.344 ns (0.226 ns in release 1.1) of the
+  0.5 ns allowed; the worst port register, `u_overlap.in_valid_q`, is early,
+  and why was not traced (`runs/release_1_2.rst`).
+- Insertion at the slow corner rose from 2.639 to 2.900 ns; the tree
+  builder's 25 levels were kept, and reducing them was not attempted.
+- The ECO's clock buffers stay `sg13g2_buf_8`; they are not sized to their
+  loads (`doc/plan.rst`, Clock tree).
+- Utilization is 49.7%, 0.7 points inside the own check's window.
+- Setup at the slow corner has 36 ps of margin after the ECO, hold at the
+  fast corner 72 ps.
 - The ECO moves a late register only onto a clock net of the same gate
   with room within 100 um.
-- Setup at the slow corner has 25 ps of margin after the ECO.
-- The recorded sign-off run was started through `make -n signoff`, whose
-  recipe make ran because it calls `$(MAKE)`: the sign-off itself ran in
-  full, and the own checks, which `-n` only listed, were run after it with
-  `make own-checks` on the same build (`runs/release_1_1.rst`).
+- The release sign-off ran in the clone whose first `make signoff` had
+  built the GDS and views, not from an empty `build/` (`runs/release_1_2.rst`).
 
 ## Documents
 
@@ -93,7 +92,7 @@ Known weaknesses, each with its record:
 - `doc/interface.rst`: ports, registers and ordering rules.
 - `doc/integration.rst`: what the chip must provide around the two instances,
   with the layout figures of the last run (`doc/layout_figures.rst`, generated).
-- `doc/release.rst`: the release notes of 1.1, with a note on 1.0.
+- `doc/release.rst`: the release notes of 1.2, with notes on 1.1 and 1.0.
 - `doc/design_review.rst`: the review findings and their tests.
 - `doc/verification.rst`: the bench runs and the mutant results.
 - `runs/README.rst`: the table of flow runs and their records.
@@ -118,18 +117,22 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make cts`, `make grt`, `make route`, `make eco`, `make gds` | the rest of the flow |
 | `make views` | hand-off views in `build/views` and their checks: Liberty at each corner (a session each), LEF, netlists for simulation and for LVS, SPEF by corner, GDS and a stand-alone SDC for each mode |
 | `make power` | power at idle, 25% and full load at the typical and slow corners, split into standard cells, clock tree and SRAMs |
+| `make tree-table` | the clock tree by level and cell type with its power under `make power`'s SAIFs (`TREE_ODB`, `TREE_SPEF`, `TREE_ACTIVITY`, `TREE_SAIF_DIR` name the inputs) |
 | `make unit_picture`, `make clock_picture` | `runs/units.png` and `runs/clock_tree.png` from the final DEF |
 | `make layout_figures LAYOUT_RUN=LABEL` | `doc/layout_figures.rst`, the layout figures of the integration notes, from the sign-off report, the own checks and the committed views |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the GDS from scratch, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`) |
 
 `build/` holds every generated file. Runs use 8 threads by default
-(`NUM_CORES`). In the release 1.1 run, from a clean clone, `make gds`
-took 138 minutes (detailed routing 53, the ECO's two rounds 48, global
-routing 20), `make views` 18 minutes, the sign-off run 52 minutes on 8
-cores (DRC nearly all of it) and the own checks 10 minutes
-(`runs/release_1_1.rst`). `make views` runs before
-the sign-off, whose `rebuilt` check compares the committed views in
-`views/` with those just built, so views that changed must be committed
-before the sign-off run. An item that is not met stands in
-`signoff/pending`, which is empty at release 1.1.
+(`NUM_CORES`). In the release 1.2 run, from a clean clone and with a
+second clone running beside it, `make gds` took 116 minutes (detailed
+routing 43, the ECO's two rounds 39, global routing 12, the clock tree 11),
+`make views` 16 minutes, and the release `make signoff` (the views'
+checks, the sign-off on 6 cores with DRC 43 minutes of it, and the own
+checks) 51 minutes (`runs/release_1_2.rst`). `make views` runs before the
+sign-off, whose `rebuilt` check compares the committed views in `views/`
+with those just built, so views that changed must be committed before the
+sign-off run. An item that is not met stands in `signoff/pending`, which
+is empty at release 1.2. `make tree-table` tabulates the clock tree by
+level and cell with its power under `make power`'s SAIFs
+(`scripts/clock_tree_table.tcl`).
