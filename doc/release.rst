@@ -168,8 +168,10 @@ Known weaknesses:
   derate (own check ``clock_tree``; release 1.1 0.697 ns), against the
   0.35 ns aimed at in doc/plan.rst, Clock tree.
 - Port skew at the slow corner rose to 0.344 ns (release 1.1 0.226 ns) of
-  the 0.5 ns allowed; the worst port register, ``u_overlap.in_valid_q``,
-  is early, and why was not traced.
+  the 0.5 ns allowed. The worst port register, ``u_overlap.in_valid_q``,
+  is early: its group got no balance buffer, held by the launch-slack rule,
+  which reads slack before the tree stage's timing repair
+  (:doc:`../runs/release_1_2`).
 - Insertion at the slow corner rose from 2.639 to 2.900 ns. The tree
   builder's 25 levels, with delay chains in its trunk, were kept; reducing
   them was not attempted.

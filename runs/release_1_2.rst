@@ -136,9 +136,18 @@ Items of note, from its ``build/signoff/tyne_mpa/report.json``::
 
 The latest port register at slow is now an early one:
 ``u_overlap.in_valid_q`` is clocked 0.344 ns before the mean, where release
-1.1's worst was 0.226 ns after it. Why this register stays early (the
-balance step's launch-slack rule, or a group that four passes did not
-bring into the window) was not traced.
+1.1's worst was 0.226 ns after it. Read afterwards from the final
+database and the slow SPEF: it sits with five other registers
+(``u_overlap.pending_valid_q[12]`` to ``[15]``, ``station1_reset_n``) on
+``clknet_5_14_0_clk_regs``, driven straight by the tree buffer
+``clkbuf_5_14_0_clk_regs`` at 2.68 ns, with no balance buffer in front,
+though the group lies more than the 0.25 ns window before the late
+registers. The balance step leaves such a group alone only when it holds
+it for its launch slack, which it reads before the tree stage's timing
+repair; after repair and routing the paths from and to
+``u_overlap.in_valid_q`` have 1.76 ns and 1.07 ns of setup slack. Reading
+the launch slack after a first repair would likely have balanced it; that
+was not tried.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +241,9 @@ met:
 
 - The register arrival spread at the slow corner is 0.641 ns with the
   derate, better than release 1.1's 0.697 ns but not the 0.35 ns aimed at.
-- Port skew at slow rose from 0.226 to 0.344 ns (0.5 ns allowed).
+- Port skew at slow rose from 0.226 to 0.344 ns (0.5 ns allowed), on a
+  group that the balance step held early for a launch slack read before
+  the tree stage's repair (above).
 - Insertion at the slow corner rose from 2.639 to 2.900 ns: the sized leaves
   are slower, and the tree builder's 25 levels, with its delay chains in
   the trunk, were kept; the release does not reduce the number of levels.

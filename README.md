@@ -71,8 +71,10 @@ Known weaknesses, each with its record:
   derate (own check `clock_tree`; 0.697 ns in release 1.1), against the
   0.35 ns aimed at in `doc/plan.rst`, Clock tree.
 - Port skew at the slow corner is 0.344 ns (0.226 ns in release 1.1) of the
-  0.5 ns allowed; the worst port register, `u_overlap.in_valid_q`, is early,
-  and why was not traced (`runs/release_1_2.rst`).
+  0.5 ns allowed. The worst port register, `u_overlap.in_valid_q`, is
+  early: its group got no balance buffer, held by the balance step's
+  launch-slack rule, which reads slack before the tree stage's timing repair
+  (`runs/release_1_2.rst`).
 - Insertion at the slow corner rose from 2.639 to 2.900 ns; the tree
   builder's 25 levels were kept, and reducing them was not attempted.
 - The ECO's clock buffers stay `sg13g2_buf_8`; they are not sized to their
