@@ -100,14 +100,17 @@ value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
 
-# Power and area recovery after release 1.1. Full-load power is sign-off's
-# figure on the sustained workload at the typical corner: 116.7 mW at release
-# 1.1, 43 mW of it in a clock tree built of sg13g2_buf_16 only. Placed cells
-# exclude fill: 45,655 at release 1.1, 5,776 of them tie cells, one per tied pin.
+# Full-load power, sign-off's figure on the sustained workload at the typical
+# corner: 116.7 mW at release 1.1, 43 mW of it in a clock tree built of
+# sg13g2_buf_16 only; 97.6 mW at release 1.2.
 [[goal]]
 figure = "power_mw"
 max = 100.0
 
+# Placed cells, fill aside: 45,655 at release 1.1 with one tie cell per tied
+# pin, 41,746 at release 1.2 against a goal of 42,000. Release 1.3 adds spare
+# cells for metal-only changes, at most 1,000 with the tie cells that serve
+# them, on top of that goal.
 [[goal]]
 figure = "placed_cells"
-max = 42000
+max = 43000
