@@ -11,6 +11,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $odb_file
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # Constraints, every warning while reading them is a miss
 sta::redirect_string_begin
@@ -24,11 +25,39 @@ if {[regexp {WARNING STA-\d+} $messages]} {
 estimate_parasitics -placement
 
 # Constrained endpoints, clocks, delays and loops
+# The clock pins of unused spare flops are tied low, so check_setup lists them
+# as unclocked register pins. Those lines, and only those, are set aside; any
+# other line of its report is a miss.
 sta::redirect_string_begin
 check_setup -verbose
 set messages [sta::redirect_string_end]
 puts $messages
-if {[string trim $messages] ne ""} {
+set unused {}
+foreach inst [unused_spares] {
+  dict set unused [$inst getName] 1
+}
+set in_unclocked 0
+set set_aside 0
+set remaining {}
+foreach line [split $messages "\n"] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set in_unclocked 1
+    continue
+  }
+  if {[regexp {^\S} $line]} {
+    set in_unclocked 0
+  }
+  if {$in_unclocked && [regexp {^\s+(\S+)/[^/\s]+$} $line -> inst] && [dict exists $unused $inst]} {
+    incr set_aside
+    continue
+  }
+  if {[string trim $line] ne ""} {
+    lappend remaining $line
+  }
+}
+puts "check_setup: $set_aside unclocked register pins of [dict size $unused] unused spares set aside"
+if {[llength $remaining]} {
+  puts "check_setup, not set aside:\n[join $remaining \n]"
   lappend failures "check_setup in mode $mode is not clean"
 }
 

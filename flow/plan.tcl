@@ -44,6 +44,31 @@ set plan(pins) {
 set plan(tie_share_pins) 8
 set plan(tie_share_distance) 30.0
 
+# Spare cells (flow/spare_insert.tcl, doc/plan.rst, Spare cells)
+# Every spare instance's name starts with the prefix. One group holds the cells
+# below, by count; its first row holds the sequential cells, its second the
+# gates. Every input is tied low: flops held in reset with their clock low,
+# outputs open.
+set plan(spare_prefix) spare_
+set plan(spare_group) {
+  row0 {sg13g2_sdfrbpq_1 1 sg13g2_dfrbpq_1 1 sg13g2_slgcp_1 1}
+  row1 {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1
+        sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_buf_4 1
+        sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 2}
+}
+# Sequential spares keep no dont_touch: the tree builder refuses a dont_touch
+# register (ODB-0370), even unclocked.
+set plan(spare_sequential) {sg13g2_sdfrbpq_1 sg13g2_dfrbpq_1 sg13g2_slgcp_1}
+# Sites (scripts/spare_sites.tcl): one group for each bin of these sizes whose
+# standard-cell density at global placement reaches the threshold, and one more
+# for each unit listed.
+set plan(spare_bin_x) 225.0
+set plan(spare_bin_y) 190.0
+set plan(spare_bin_density) 0.15
+set plan(spare_units) {u_regs u_cfg_port u_overlap u_former u_lane0 u_lane1 u_lane2}
+# Sites kept free between two groups
+set plan(spare_gap_sites) 4
+
 # Scan chains
 # Chains 0 to 7 shift on clk and chain 8 on cfg_clk.
 set plan(chains) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 cfg_clk}
