@@ -15,7 +15,7 @@
 # $STAGE_DIR/spares_inserted.txt (instance, cell, x, y, orientation), which the
 # spare-cell report compares with the final database.
 source [file join [file dirname [info script]] spares.tcl]
-source [file join [file dirname [info script]] spare_sites.tcl]
+uplevel #0 [list source [file join [file dirname [info script]] spare_sites.tcl]]
 
 proc spare_insert {} {
   global plan

@@ -5,7 +5,9 @@
 # tie cells drive and that reaches no port, and every output is open. A spare
 # that an ECO has wired into the logic is no longer unused, and every check
 # judges it as any other cell.
-source [file join [file dirname [info script]] plan.tcl]
+# The flow sources hooks inside a procedure, so the plan is read at global
+# scope for the procedures below.
+uplevel #0 [list source [file join [file dirname [info script]] plan.tcl]]
 
 proc spare_is_tie {inst} {
   return [string match sg13g2_tie* [[$inst getMaster] getName]]
