@@ -2,8 +2,10 @@
 # Run in openroad: openroad -exit scripts/gated_flops.tcl. ODB_FILE names the
 # database (default: files.odb of the sign-off configuration) and MIN_GATED the
 # least share (default 0.90, from the Tyne-MPA specification, section "Power").
-# Exits 1 on a miss.
+# Unused spare flops (flow/spares.tcl) are set aside; any other flop whose
+# clock reaches no port is a miss. Exits 1 on a miss.
 set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/spares.tcl
 
 proc toml_value {text section key} {
   set body ""
@@ -29,10 +31,30 @@ proc files_entry {root key} {
   return $root/$path
 }
 
+# A path relative to the project's root, symbolic links kept
+proc relative {path} {
+  global root
+  set parts {}
+  foreach part [file split [file join [pwd] $path]] {
+    if {$part eq "."} continue
+    if {$part eq ".."} {
+      set parts [lrange $parts 0 end-1]
+      continue
+    }
+    lappend parts $part
+  }
+  set base [file split $root]
+  set common 0
+  while {$common < [llength $base] && [lindex $parts $common] eq [lindex $base $common]} {
+    incr common
+  }
+  return [join [concat [lrepeat [expr {[llength $base] - $common}] ..] [lrange $parts $common end]] /]
+}
+
 set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : [files_entry $root odb]}]
 set least [expr {[info exists ::env(MIN_GATED)] ? $::env(MIN_GATED) : 0.90}]
 if {![file exists $odb_file]} {
-  puts "gated_flops: FAIL: no database $odb_file"
+  puts "gated_flops: FAIL: no database [relative $odb_file]"
   exit 2
 }
 read_db $odb_file
@@ -84,15 +106,28 @@ proc clock_source {net} {
   return [list none $gates]
 }
 
-# Flops by clock and gate
+# Flops by clock and gate, unused spares aside
+set unused {}
+foreach inst [unused_spares] {
+  dict set unused [$inst getName] 1
+}
 set total 0
 set gated 0
+set set_aside 0
+set unclocked {}
 array set by_port {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_*df* $master]} continue
+  if {[dict exists $unused [$inst getName]]} {
+    incr set_aside
+    continue
+  }
   incr total
   lassign [clock_source [input_net $inst CLK]] port gates
+  if {$port eq "none"} {
+    lappend unclocked [$inst getName]
+  }
   if {[lsearch -exact $gates sg13g2_slgcp_1] >= 0} {
     incr gated
     set kind gated
@@ -116,10 +151,13 @@ if {$total == 0} {
   puts "gated_flops: FAIL: the database holds no flop"
   exit 1
 }
+foreach name [lrange $unclocked 0 19] {
+  puts "  MISS  $name: the clock reaches no port"
+}
 set share [expr {double($gated) / $total}]
-set verdict [expr {$share >= $least ? "PASS" : "FAIL"}]
-puts [format "gated_flops: %s: %.1f%% of %d flops behind sg13g2_slgcp_1 (least %.0f%%), %s" \
-  $verdict [expr {100.0 * $share}] $total [expr {100.0 * $least}] [file tail $odb_file]]
+set verdict [expr {$share >= $least && [llength $unclocked] == 0 ? "PASS" : "FAIL"}]
+puts [format "gated_flops: %s: %.1f%% of %d flops behind sg13g2_slgcp_1 (least %.0f%%), %d without a clock, %d unused spare flops set aside, %s" \
+  $verdict [expr {100.0 * $share}] $total [expr {100.0 * $least}] [llength $unclocked] $set_aside [file tail $odb_file]]
 if {$verdict ne "PASS"} {
   exit 1
 }

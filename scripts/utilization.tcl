@@ -4,8 +4,9 @@
 # floorplan settings (default flow/plan.tcl). Cells (fill and decap aside) and
 # SRAMs over the core area must lie within 52% (Tyne-MPA specification, section
 # "Outline") and its tolerance, both read from the floorplan settings as the
-# floorplan check reads them; here no repair allowance is added. Exits 1 on a
-# miss.
+# floorplan check reads them; here no repair allowance is added. The share is
+# taken without the unused spares (flow/spares.tcl) and with them, and both
+# must lie within. Exits 1 on a miss.
 set root [file normalize [file join [file dirname [info script]] ..]]
 
 proc toml_value {text section key} {
@@ -32,27 +33,57 @@ proc files_entry {root key} {
   return $root/$path
 }
 
+# A path relative to the project's root, symbolic links kept
+proc relative {path} {
+  global root
+  set parts {}
+  foreach part [file split [file join [pwd] $path]] {
+    if {$part eq "."} continue
+    if {$part eq ".."} {
+      set parts [lrange $parts 0 end-1]
+      continue
+    }
+    lappend parts $part
+  }
+  set base [file split $root]
+  set common 0
+  while {$common < [llength $base] && [lindex $parts $common] eq [lindex $base $common]} {
+    incr common
+  }
+  return [join [concat [lrepeat [expr {[llength $base] - $common}] ..] [lrange $parts $common end]] /]
+}
+
 set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : [files_entry $root odb]}]
 set plan_file [expr {[info exists ::env(PLAN_FILE)] ? $::env(PLAN_FILE) : "$root/flow/plan.tcl"}]
 if {![file exists $odb_file]} {
-  puts "utilization: FAIL: no database $odb_file"
+  puts "utilization: FAIL: no database [relative $odb_file]"
   exit 2
 }
+source $root/flow/spares.tcl
 source $plan_file
 read_db $odb_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Areas
+# Areas, unused spares apart
+set unused {}
+foreach inst [unused_spares] {
+  dict set unused [$inst getName] 1
+}
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 set macros 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
+  if {[dict exists $unused [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     incr macros
   } else {
@@ -69,10 +100,12 @@ set high [expr {$plan(utilization) + $plan(utilization_tolerance)}]
 puts "Utilization of [file tail $odb_file]"
 puts [format "  %d cells %.0f um2, %d SRAMs %.0f um2, core %.0f um2" \
   $cells $cell_area $macros $macro_area $core_area]
-set verdict [expr {$share >= $low && $share <= $high ? "PASS" : "FAIL"}]
-puts [format "utilization: %s: %.1f%% of the core (plan %.0f%%, %.0f%% to %.0f%%), %s" $verdict \
-  [expr {100.0 * $share}] [expr {100.0 * $plan(utilization)}] [expr {100.0 * $low}] [expr {100.0 * $high}] \
-  [file tail $odb_file]]
+puts [format "  %d unused spares %.0f um2, set aside" $spares $spare_area]
+set with_spares [expr {$share + $spare_area / $core_area}]
+set verdict [expr {$share >= $low && $with_spares <= $high ? "PASS" : "FAIL"}]
+puts [format "utilization: %s: %.1f%% of the core without the %d unused spares, %.1f%% with them (plan %.0f%%, %.0f%% to %.0f%%), %s" \
+  $verdict [expr {100.0 * $share}] $spares [expr {100.0 * $with_spares}] [expr {100.0 * $plan(utilization)}] \
+  [expr {100.0 * $low}] [expr {100.0 * $high}] [file tail $odb_file]]
 if {$verdict ne "PASS"} {
   exit 1
 }
