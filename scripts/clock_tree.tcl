@@ -50,6 +50,26 @@ proc files_entry {root key} {
   return $root/$path
 }
 
+# A path relative to the project's root, symbolic links kept
+proc relative {path} {
+  global root
+  set parts {}
+  foreach part [file split [file join [pwd] $path]] {
+    if {$part eq "."} continue
+    if {$part eq ".."} {
+      set parts [lrange $parts 0 end-1]
+      continue
+    }
+    lappend parts $part
+  }
+  set base [file split $root]
+  set common 0
+  while {$common < [llength $base] && [lindex $parts $common] eq [lindex $base $common]} {
+    incr common
+  }
+  return [join [concat [lrepeat [expr {[llength $base] - $common}] ..] [lrange $parts $common end]] /]
+}
+
 # One mode at one corner
 proc session {mode corner} {
   global root platform sram_lib srams corners
@@ -190,11 +210,12 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
 }
 
 # Driver
-set odb_file [file normalize [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : [files_entry $root odb]}]]
-set work [file normalize [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "$root/build/own/clock_tree"}]]
+# Absolute paths for the sessions, symbolic links kept
+set odb_file [file join [pwd] [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : [files_entry $root odb]}]]
+set work [file join [pwd] [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "$root/build/own/clock_tree"}]]
 set ::env(SDC_DIR) [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow/sdc"}]
 if {![file exists $odb_file]} {
-  puts "clock_tree: FAIL: no database $odb_file"
+  puts "clock_tree: FAIL: no database [relative $odb_file]"
   exit 2
 }
 file mkdir $work
@@ -244,13 +265,13 @@ dict for {corner libs} $corners {
   }
   foreach {mode log pipe} $pipes {
     if {[catch {close $pipe} message]} {
-      lappend failures "$mode at $corner: session failed, see $log"
+      lappend failures "$mode at $corner: session failed, see [relative $log]"
     }
     set handle [open $log]
     set lines [lsearch -all -inline -regexp [split [read $handle] \n] {^(ARRIVAL|MACRO|SLEW) }]
     close $handle
     if {[llength $lines] == 0} {
-      lappend failures "$mode at $corner: no figures, see $log"
+      lappend failures "$mode at $corner: no figures, see [relative $log]"
     }
     lappend results {*}$lines
   }

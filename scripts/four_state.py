@@ -55,11 +55,16 @@ def run(command, log, timeout=1800):
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
         except subprocess.TimeoutExpired:
-            fail(f"{command[0]} timed out, see {log}")
+            fail(f"{command[0]} timed out, see {relative(log)}")
         except FileNotFoundError:
             fail(f"{command[0]} is not installed")
     if result.returncode != 0:
-        fail(f"{command[0]} exited {result.returncode}, see {log}")
+        fail(f"{command[0]} exited {result.returncode}, see {relative(log)}")
+
+
+def relative(path):
+    """The path from the project's root, symbolic links kept."""
+    return os.path.relpath(os.path.abspath(path), ROOT)
 
 
 def files_entry(key):
@@ -83,7 +88,7 @@ def top_ports(netlist):
     text = netlist.read_text()
     start = re.search(r"^module\s+tyne_mpa\b", text, re.M)
     if not start:
-        fail(f"{netlist} has no module tyne_mpa")
+        fail(f"{relative(netlist)} has no module tyne_mpa")
     end = text.index("endmodule", start.end())
     return re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([A-Za-z_][\w$]*)\s*;",
                       text[start.end():end], re.M)
@@ -161,24 +166,24 @@ def main():
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
-    work = args.work.resolve()
+    work = args.work.absolute()
     if args.netlist:
-        netlist = args.netlist.resolve()
-        source = str(args.netlist)
+        netlist = args.netlist.absolute()
+        source = relative(args.netlist)
         short = args.netlist.name
     elif args.odb or files_entry("odb").exists():
         odb = args.odb or files_entry("odb")
         if not odb.exists():
-            fail(f"no database {odb}")
-        netlist = netlist_of(odb.resolve(), work)
-        source = f"the netlist of {odb}"
+            fail(f"no database {relative(odb)}")
+        netlist = netlist_of(odb.absolute(), work)
+        source = f"the netlist of {relative(odb)}"
         short = odb.name
     else:
         netlist = files_entry("synth")
-        source = f"{netlist.relative_to(ROOT)} (files.synth; no final database yet)"
+        source = f"{relative(netlist)} (files.synth; no final database yet)"
         short = f"{netlist.name}, no final database yet"
     if not netlist.exists():
-        fail(f"no netlist {netlist}")
+        fail(f"no netlist {relative(netlist)}")
 
     ports = top_ports(netlist)
     names = {name for _, _, name in ports}
@@ -201,7 +206,7 @@ def main():
     text = log.read_text()
     samples = re.search(r"^SAMPLES core (\d+) port (\d+)", text, re.M)
     if not samples:
-        fail(f"the simulation ended before its checks, see {log}")
+        fail(f"the simulation ended before its checks, see {relative(log)}")
     core, port = map(int, samples.groups())
     powerup = re.search(r"^POWERUP (\d+)", text, re.M)
     unknown = {}

@@ -33,6 +33,11 @@ def fail(text, status=2):
     sys.exit(status)
 
 
+def relative(path):
+    """The path from the project's root, symbolic links kept."""
+    return os.path.relpath(os.path.abspath(path), ROOT)
+
+
 def files_entry(key):
     """Path of files.KEY, with the configuration's [vars] and the environment."""
     config = tomllib.loads((ROOT / "signoff/tyne_mpa.toml").read_text())
@@ -55,7 +60,7 @@ def topmetal2_layers(path):
         if {"NET", "SPNET", "FILL"} & set(fields[1].split(",")):
             metal.add((layer, datatype))
     if not numbers or not metal:
-        fail(f"{path} names no TopMetal2 layer")
+        fail(f"{path.name} names no TopMetal2 layer")
     return numbers, metal
 
 
@@ -72,16 +77,16 @@ def main():
 
     gds = args.gds or files_entry("gds")
     if not gds.exists():
-        fail(f"no GDS {gds}")
+        fail(f"no GDS {relative(gds)}")
     if not args.map.exists():
-        fail(f"no layer map {args.map}")
+        fail(f"no layer map {args.map.name}")
     numbers, metal = topmetal2_layers(args.map)
 
     layout = db.Layout()
     layout.read(str(gds))
     tops = layout.top_cells()
     if len(tops) != 1:
-        fail(f"{gds} has {len(tops)} top cells")
+        fail(f"{relative(gds)} has {len(tops)} top cells")
     top = tops[0]
     dbu = layout.dbu
 
@@ -110,7 +115,7 @@ def main():
                              int(round(RUN_UM / dbu)), None)
     violations = pairs.count()
 
-    print(f"TopMetal2 in {gds} (top cell {top.name}), layers {sorted(numbers)} of {args.map.name}")
+    print(f"TopMetal2 in {relative(gds)} (top cell {top.name}), layers {sorted(numbers)} of {args.map.name}")
     total = sum(found.values())
     for layer, count in sorted(found.items()):
         print(f"  MISS  {count} shapes on {layer}")

@@ -100,12 +100,17 @@ def run(command, log, cwd=ROOT, timeout=3600):
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
                                     timeout=timeout)
         except subprocess.TimeoutExpired:
-            fail(f"{Path(command[0]).name} timed out, see {log}")
+            fail(f"{Path(command[0]).name} timed out, see {relative(log)}")
         except FileNotFoundError:
             fail(f"{command[0]} is not installed")
     if result.returncode != 0:
-        fail(f"{Path(command[0]).name} exited {result.returncode}, see {log}")
+        fail(f"{Path(command[0]).name} exited {result.returncode}, see {relative(log)}")
     return Path(log).read_text()
+
+
+def relative(path):
+    """The path from the project's root, symbolic links kept."""
+    return os.path.relpath(os.path.abspath(path), ROOT)
 
 
 def files_entry(key):
@@ -128,7 +133,7 @@ def is_routed(odb, work):
     text = run(["openroad", "-no_splash", "-no_init", "-exit", str(script)], work / "routed.log")
     match = re.search(r"^ROUTED (\d+)", text, re.M)
     if not match:
-        fail(f"could not read {odb}")
+        fail(f"could not read {relative(odb)}")
     return int(match.group(1)) > 0
 
 
@@ -137,9 +142,9 @@ def parasitics(odb, work, corner="typ"):
     spef = ROOT / f"build/signoff/tyne_mpa/parasitics/{CORNERS[corner][0]}.spef"
     routed = is_routed(odb, work)
     if routed and spef.exists() and spef.stat().st_mtime > odb.stat().st_mtime:
-        return spef, f"sign-off SPEF {spef.relative_to(ROOT)}"
+        return spef, f"sign-off SPEF {relative(spef)}"
     if corner != "typ":
-        fail(f"no SPEF of the {corner} corner newer than {odb}: name one with --spef {corner}=FILE")
+        fail(f"no SPEF of the {corner} corner newer than {relative(odb)}: name one with --spef {corner}=FILE")
     if routed:
         extracted = work / "nominal.spef"
         script = work / "extract.tcl"
@@ -201,7 +206,7 @@ def bench_run(binary, name, plusargs, work, period):
     plusargs = plusargs + [f"+period_ns={period}"]
     text = run([str(binary), *plusargs], work / f"{name}.log", timeout=3600)
     if not re.search(r"^BENCH PASS\s*$", text, re.M) or "BENCH FAIL" in text:
-        return {"error": f"the {name} run did not pass, see {work / (name + '.log')}"}
+        return {"error": f"the {name} run did not pass, see {relative(work / (name + '.log'))}"}
     start = re.search(r"^FIGURE power_window_start_ns ([\d.]+)", text, re.M)
     end = re.search(r"^FIGURE power_window_end_ns ([\d.]+)", text, re.M)
     if not start or not end:
@@ -211,7 +216,7 @@ def bench_run(binary, name, plusargs, work, period):
     text = run([str(binary), *plusargs, f"+saif_start_ns={start}", f"+saif_end_ns={end}",
                 f"+saif_file={saif}"], work / f"{name}.saif.log", timeout=3600)
     if "SAIF window" not in text or not saif.exists():
-        return {"error": f"the {name} run wrote no SAIF, see {work / (name + '.saif.log')}"}
+        return {"error": f"the {name} run wrote no SAIF, see {relative(work / (name + '.saif.log'))}"}
     return {"start": start, "end": end, "saif": window_saif(saif, start)}
 
 
@@ -225,10 +230,10 @@ def window_saif(saif, start_ns):
     text = saif.read_text()
     match = re.search(r"\(DURATION (\d+)\)", text)
     if not match or not re.search(r"\(TIMESCALE 1ps\)", text):
-        fail(f"{saif} has no DURATION in ps")
+        fail(f"{relative(saif)} has no DURATION in ps")
     window = int(match.group(1)) - round(start_ns * 1000)
     if window <= 0:
-        fail(f"{saif} ends before its window starts")
+        fail(f"{relative(saif)} ends before its window starts")
 
     def restate(net):
         high, z, x = (int(value) for value in net.group(2, 3, 4))
@@ -266,7 +271,7 @@ def power(odb, spef, saif, name, work, corner="typ"):
                work / f"power_{name}.log", timeout=1800)
     groups = re.search(r"^GROUPS (.+)$", text, re.M)
     if not groups:
-        fail(f"no power groups for {name}, see {work / f'power_{name}.log'}")
+        fail(f"no power groups for {name}, see {relative(work / f'power_{name}.log')}")
     values = [float(value) for value in groups.group(1).split()]
     # Groups of four (internal, switching, leakage, total): total, sequential,
     # combinational, clock, macro, pad
@@ -288,9 +293,9 @@ def corner_spefs(entries):
         corner, _, path = entry.partition("=")
         if corner not in CORNERS or not path:
             fail(f"--spef takes CORNER=FILE with a corner of {', '.join(CORNERS)}, not {entry}")
-        found[corner] = Path(path).resolve()
+        found[corner] = Path(path).absolute()
         if not found[corner].exists():
-            fail(f"no SPEF {found[corner]}")
+            fail(f"no SPEF {relative(found[corner])}")
     return found
 
 
@@ -335,18 +340,18 @@ def main():
     given = corner_spefs(args.spef)
 
     args.work.mkdir(parents=True, exist_ok=True)
-    work = args.work.resolve()
+    work = args.work.absolute()
     odb_named = args.odb or files_entry("odb")
-    odb = odb_named.resolve()
+    odb = odb_named.absolute()
     if not odb.exists():
-        fail(f"no database {odb}")
-    netlist = args.netlist.resolve() if args.netlist else netlist_of(odb, work)
+        fail(f"no database {relative(odb)}")
+    netlist = args.netlist.absolute() if args.netlist else netlist_of(odb, work)
     if not netlist.exists():
-        fail(f"no netlist {netlist}")
+        fail(f"no netlist {relative(netlist)}")
     spefs, origins = {}, {}
     for corner in corners:
         if corner in given:
-            spefs[corner], origins[corner] = given[corner], f"SPEF {given[corner]}"
+            spefs[corner], origins[corner] = given[corner], f"SPEF {relative(given[corner])}"
         else:
             spefs[corner], origins[corner] = parasitics(odb, work, corner)
 
@@ -374,8 +379,8 @@ def main():
     missed = 0
     ratios = {}
     for corner in corners:
-        print(f"Power of {odb_named} at {CORNERS[corner][0]}, simulating "
-              f"{args.netlist or 'the netlist written from it'}")
+        print(f"Power of {relative(odb_named)} at {CORNERS[corner][0]}, simulating "
+              f"{relative(args.netlist) if args.netlist else 'the netlist written from it'}")
         print(f"  parasitics: {origins[corner]}")
         for name, (cells, totals, share) in figures[corner].items():
             window = runs[name]
@@ -396,7 +401,8 @@ def main():
             print(f"  {'pass' if ok else 'MISS'}  {name} {100 * ratios[corner][name]:.1f}% of full load "
                   f"(at most {100 * limit:.0f}%)")
     if args.report:
-        split_report(args.report, odb_named, args.netlist or "the netlist written from it", runs, figures,
+        split_report(args.report, relative(odb_named),
+                     relative(args.netlist) if args.netlist else "the netlist written from it", runs, figures,
                      origins, ratios)
     status = "PASS" if missed == 0 else "FAIL"
     verdict = "; ".join(f"{'' if len(corners) == 1 else corner + ' '}idle {100 * ratios[corner]['idle']:.1f}%, "
