@@ -57,11 +57,16 @@ def run(command, log, cwd=None, timeout=3600):
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
                                     cwd=cwd, timeout=timeout)
         except subprocess.TimeoutExpired:
-            fail(f"{command[0]} timed out, see {log}")
+            fail(f"{command[0]} timed out, see {relative(log)}")
         except FileNotFoundError:
             fail(f"{command[0]} is not installed")
     if result.returncode != 0:
-        fail(f"{command[0]} exited {result.returncode}, see {log}")
+        fail(f"{command[0]} exited {result.returncode}, see {relative(log)}")
+
+
+def relative(path):
+    """The path from the project's root, symbolic links kept."""
+    return os.path.relpath(os.path.abspath(path), ROOT)
 
 
 def files_entry(key):
@@ -89,7 +94,7 @@ def read_chains(path):
         index, clock, length = line.split()[:3]
         chains.append((int(index), clock, int(length)))
     if not chains:
-        fail(f"{path} lists no chain")
+        fail(f"{relative(path)} lists no chain")
     return sorted(chains)
 
 
@@ -97,7 +102,7 @@ def top_ports(netlist, top):
     text = netlist.read_text()
     start = re.search(rf"^module\s+{top}\b", text, re.M)
     if not start:
-        fail(f"{netlist} has no module {top}")
+        fail(f"{relative(netlist)} has no module {top}")
     end = text.index("endmodule", start.end())
     ports = []
     for direction, width, name in re.findall(
@@ -189,27 +194,30 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", type=Path, help="database to write the netlist from (default: files.odb)")
     parser.add_argument("--netlist", type=Path, help="stitched netlist, instead of the database's")
-    parser.add_argument("--chains", type=Path, help="scan_chains.txt (default: beside files.odb)")
+    parser.add_argument("--chains", type=Path,
+                        help="scan_chains.txt (default: beside the database, else beside files.odb)")
     parser.add_argument("--work", type=Path, default=ROOT / "build/own/scan_shift")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
-    work = args.work.resolve()
+    work = args.work.absolute()
     odb = args.odb or files_entry("odb")
-    chains_file = args.chains or files_entry("odb").parent / "scan_chains.txt"
+    chains_file = args.chains or odb.parent / "scan_chains.txt"
+    if not args.chains and not chains_file.exists():
+        chains_file = files_entry("odb").parent / "scan_chains.txt"
     if args.netlist:
-        netlist = args.netlist.resolve()
-        source = str(args.netlist)
+        netlist = args.netlist.absolute()
+        source = relative(args.netlist)
     else:
         if not odb.exists():
-            fail(f"no database {odb}")
-        netlist = netlist_of(odb.resolve(), work)
-        source = str(odb)
+            fail(f"no database {relative(odb)}")
+        netlist = netlist_of(odb.absolute(), work)
+        source = relative(odb)
     if not netlist.exists():
-        fail(f"no netlist {netlist}")
+        fail(f"no netlist {relative(netlist)}")
     if not chains_file.exists():
-        fail(f"no chain list {chains_file}")
+        fail(f"no chain list {relative(chains_file)}")
     chains = read_chains(chains_file)
 
     # Cell models from Liberty, clock gates by hand
@@ -252,11 +260,11 @@ def main():
                              log.read_text(), re.M):
         index, step, length, compared, misses, delay = map(int, match.groups())
         reported[index, step] = (compared, misses, delay)
-    print(f"Scan shift of {source}, chains from {chains_file}")
+    print(f"Scan shift of {source}, chains from {relative(chains_file)}")
     missed = 0
     for index, clock, length in chains:
         if any((index, step) not in reported for step in range(3)):
-            print(f"  MISS  chain {index}: no result in {log}")
+            print(f"  MISS  chain {index}: no result in {relative(log)}")
             missed += 1
             continue
         compared, misses, delay = reported[index, 0]
