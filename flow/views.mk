@@ -5,13 +5,16 @@
 #
 #   make views    GDS, LEF, Liberty at slow, typical and fast (a session each),
 #                 the netlist with and without physical cells, SPEF by corner
-#                 and a stand-alone SDC for each mode, in VIEWS_DIR; then the
-#                 checks of views-check
+#                 and a stand-alone SDC for each mode, in VIEWS_DIR; the
+#                 spare-cell report and the digest of the placed components;
+#                 then the checks of views-check
 #   make views-check  view_pins, view_timing and view_sdc, one verdict each
+#   make spare-report the spare-cell report alone
 #   make power    power at idle, quarter and full load, typical and slow corners
 #
 # The inputs can be named, to make the views of a copy of a database:
 #   make views VIEWS_ODB=DIR/6_final.odb VIEWS_GDS=DIR/6_final.gds \
+#     VIEWS_DEF=DIR/6_final.def VIEWS_SPARES=STAGE/spares_inserted.txt \
 #     VIEWS_SPEF_DIR=DIR VIEWS_DIR=OUT
 # VIEWS_SPEF_DIR holds final_slow.spef and final_fast.spef (flow/extract.tcl)
 # and final_typ.spef (nominal); each is extracted there when it is missing or
@@ -19,6 +22,8 @@
 
 VIEWS_ODB      ?= $(RESULTS)/6_final.odb
 VIEWS_GDS      ?= $(GDS)
+VIEWS_DEF      ?= $(RESULTS)/6_final.def
+VIEWS_SPARES   ?= $(STAGE_DIR)/spares_inserted.txt
 VIEWS_SPEF_DIR ?= $(STAGE_DIR)
 VIEWS_DIR      ?= $(BUILD)/views
 VIEWS_WORK     ?= $(VIEWS_DIR)/work
@@ -37,6 +42,8 @@ VIEWS_SPEFS = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/tyne_mpa_%.spef)
 VIEWS_SDCS  = $(VIEWS_MODES:%=$(VIEWS_DIR)/tyne_mpa_%.sdc)
 VIEWS_PHYS  = $(VIEWS_DIR)/tyne_mpa.lef $(VIEWS_DIR)/tyne_mpa.v $(VIEWS_DIR)/tyne_mpa_lvs.v
 VIEWS_FILES = $(VIEWS_DIR)/tyne_mpa.gds $(VIEWS_PHYS) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+VIEWS_SPARE_REPORT = $(VIEWS_DIR)/tyne_mpa_spares.txt
+VIEWS_DIGEST       = $(VIEWS_DIR)/tyne_mpa_components.sha256
 
 # Checks' timing runs: flat and through each view by corner, and each mode at
 # each corner with the project's SDC (sdc_) and with the stand-alone one (alone_)
@@ -45,9 +52,9 @@ VIEWS_MODEL   = $(VIEWS_CORNERS:%=$(VIEWS_WORK)/model_%.tsv)
 VIEWS_PAIRS   = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 VIEWS_ALONE   = $(VIEWS_PAIRS:%=$(VIEWS_WORK)/alone_%.tsv)
 
-.PHONY: views views-check power
+.PHONY: views views-check spare-report power
 
-views: $(VIEWS_FILES) views-check
+views: $(VIEWS_FILES) $(VIEWS_SPARE_REPORT) $(VIEWS_DIGEST) views-check
 
 # Parasitics of the final database
 $(VIEWS_SPEF_DIR)/final_slow.spef $(VIEWS_SPEF_DIR)/final_fast.spef &: $(VIEWS_GDS) \
@@ -65,6 +72,20 @@ $(VIEWS_DIR)/tyne_mpa.gds: $(VIEWS_GDS)
 $(VIEWS_SPEFS): $(VIEWS_DIR)/tyne_mpa_%.spef: $(VIEWS_SPEF_DIR)/final_%.spef
 	mkdir -p $(@D)
 	cp $< $@
+
+# Spare cells against the insertion record, and the digest of every placed
+# component, fill included, that a metal-only change must keep
+spare-report: $(VIEWS_SPARE_REPORT)
+
+$(VIEWS_SPARE_REPORT): $(VIEWS_GDS) $(wildcard $(VIEWS_SPARES)) $(ROOT_DIR)/scripts/spare_report.tcl \
+    $(FLOW_MK_DIR)/spares.tcl $(FLOW_MK_DIR)/plan.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$(VIEWS_ODB) SPARES_LIST=$(VIEWS_SPARES) SPARE_REPORT=$@ \
+	  openroad -no_splash -no_init -exit $(ROOT_DIR)/scripts/spare_report.tcl
+
+$(VIEWS_DIGEST): $(VIEWS_GDS) $(ROOT_DIR)/scripts/base_digest.py
+	mkdir -p $(@D)
+	$(VIEWS_PYTHON) $(ROOT_DIR)/scripts/base_digest.py $(VIEWS_DEF) --out $@
 
 # LEF abstract, and the netlists with the physical cells (LVS) and without them
 $(VIEWS_PHYS) &: $(VIEWS_GDS) $(VIEWS_TCL_DIR)/physical.tcl
