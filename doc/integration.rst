@@ -302,6 +302,27 @@ mode's constraints hold ``scan_en`` and ``test_mode`` constant, so no
 change of either is timed, and the tester changes them only while both
 clocks are stopped.
 
+Spare cells
+-----------
+
+The block carries groups of spare cells in its base layers, with their
+inputs tied low and their outputs open, so that a fix after tape-out can be
+made in metal and vias alone (:doc:`plan`, Spare cells of release 1.3).
+``make views`` writes two files for it into ``build/views``.
+``tyne_mpa_spares.txt`` lists every spare with its cell, group, place in
+micrometres and orientation (as OpenDB names it, R0 and MX for the DEF's
+``N`` and ``FS``), and sums the spares and their tie cells. A metal-only
+change is planned on it, from the unused spares of the right cell nearest
+the logic to be fixed. The file is written only when every spare is still
+where the insertion stage placed it.
+
+``tyne_mpa_components.sha256`` holds the component count and a SHA-256
+over every component of the final DEF, fill included, by name, cell,
+status, place and orientation. It identifies the base layers of the layout
+that was taped out. A metal-only change must fit them, so the DEF of the
+changed layout must give the same digest, which
+``scripts/base_digest.py DEF --check tyne_mpa_components.sha256`` confirms.
+
 Hand-off views
 --------------
 
