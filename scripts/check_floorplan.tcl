@@ -4,6 +4,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set plan_file [expr {[info exists ::env(PLAN_FILE)] ? $::env(PLAN_FILE) : "$root/flow/plan.tcl"}]
 set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : "$::env(RESULTS_DIR)/3_3_place_gp.odb"}]
+source [file join $root flow spares.tcl]
 source $plan_file
 read_db $odb_file
 
@@ -398,9 +399,16 @@ proc samples_other_clock {flop clock} {
   return 0
 }
 
+# Unused spare scan flops stay out of the chains, known by their connections
 set all_scan 0
+set spare_scan 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr all_scan }
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[spare_unused $inst]} {
+    incr spare_scan
+  } else {
+    incr all_scan
+  }
 }
 set chained 0
 foreach {index clock} $plan(chains) {
@@ -422,7 +430,7 @@ foreach {index clock} $plan(chains) {
   result [expr {$length > 0 && $closed && $clocks eq [list $clock] && !$first_stage}] \
     "chain $index: $length flops on {$clocks}, plan $clock, reaches scan_out\[$index\]: $closed, ends on a first stage: $first_stage"
 }
-result [expr {$chained == $all_scan}] "chains hold $chained of $all_scan scan flops"
+result [expr {$chained == $all_scan}] "chains hold $chained of $all_scan scan flops, $spare_scan unused spare scan flops set aside"
 
 puts "$checks checks, $misses missed"
 if {$misses} {
