@@ -560,6 +560,91 @@ Utilization falls with the tie cells, by about 36,000 um2 or 1.7 points of
 the 2,105,865 um2 core, within the own check's window of 49% to 55%
 (``plan(utilization)`` 52% with 3% either side).
 
+Spare cells of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the base layers are made, a fix can change metal and vias only. The
+block therefore carries spare cells in its base layers, placed with the
+logic and tied off, which a later metal-only change wires in. The changes
+that a trigger block like this one meets after tape-out set the mix of one
+group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change after tape-out
+     - spares it takes
+   * - a mask or mode bit on the register port, with its readback
+     - a flop with reset (``sg13g2_dfrbpq_1``), a 2:1 mux for the readback,
+       NAND, NOR and inverters for the decode
+   * - a gate in the former's or a lane's control
+     - 2-input NAND and NOR, AOI21, OAI21, XOR and inverters
+   * - a setup fix on one path
+     - a buffer (``sg13g2_buf_4``) on a long net, or a cloned launch flop
+   * - a hold fix on one path
+     - a delay cell (``sg13g2_dlygate4sd3_1``)
+   * - a port register duplicated
+     - a scan flop with reset (``sg13g2_sdfrbpq_1``, the design's own flop),
+       which joins a chain by metal
+   * - a new enable for a register group
+     - a clock gate with test enable (``sg13g2_slgcp_1``)
+   * - an antenna on a new long net
+     - diodes (``sg13g2_antennanp``), since no cell can be added later
+
+One group is ``plan(spare_group)`` in ``flow/plan.tcl``: one
+``sg13g2_sdfrbpq_1``, one ``sg13g2_dfrbpq_1`` and one ``sg13g2_slgcp_1`` in
+its lower row, and two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_inv_1`` and ``sg13g2_antennanp`` with one each of
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_xor2_1``, ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1`` in its
+upper row. That is 17 cells, 72.96 um of row, 275.8 um2, and 36 signal
+inputs.
+
+Where the groups go. A spare helps only near the logic that it fixes, since
+a long new wire costs the slack that a setup fix is after. We cut the core
+into bins of 225 um by 190 um from its lower left corner. Each bin whose
+standard cells cover at least 15% of it at global placement gets a group at
+the area-weighted centre of those cells (31 bins). The control logic and
+the units behind the ports get one more group each, at the centre of their
+named cells: ``u_regs``, ``u_cfg_port``, ``u_overlap``, ``u_former`` and
+the three lanes (7 groups). ``scripts/spare_sites.tcl`` applies the rule
+to a global placement without spares and writes the 38 sites into
+``flow/spare_sites.tcl``. The release 1.2 build's global placement served,
+since release 1.3's is the same up to the spares. On it, 99% of the
+standard cells lie within 226 um (x plus y) of a group and 99.9% within
+406 um; the farthest is a scan-out port buffer at 489 um.
+
+Count and area. 38 groups hold 646 spares, 10,480 um2, or 1.8% of the
+570,900 um2 of standard cells at global placement. Their 1,368 inputs are
+tied low, and tie sharing (at most 8 pins within 30 um) serves them with
+about 190 tie cells, so the spares with their tie cells come to about 840
+placed cells, inside the 1,000 that the placed-cell goal of release 1.3
+(at most 43,000) allows above release 1.2's 42,000. Placed cells without the
+spares and their tie cells must stay within 42,000. Utilization rises by
+about half a point, inside the window of 49% to 55%.
+
+Insertion. ``flow/spare_insert.tcl`` runs after global placement, in
+``flow/global_place_post.tcl``. It comes after scan stitching, so that no
+chain takes a spare scan flop, and ahead of tie sharing, so that shared tie
+cells serve the spares' inputs. Each group is snapped to the row and site
+grid at its site and, where that place is not legal, moved to the nearest
+place on rows that is clear of blockages, SRAMs and the other groups. Every
+spare is named with the prefix ``spare_`` and its group
+(``spare_g07_nand2_1_2``) and is FIRM, so that no later legalisation
+moves it. Each input starts on a ``sg13g2_tielo`` of its own, which the
+sharing then merges. The flops are so held in reset with their clock low,
+and the clock gate's clock is low, so no spare is a clock sink or in a
+chain while unused. Outputs stay open. Once the sharing has reconnected
+their pins, the spare gates get dont_touch. The flops and the clock gate
+get none, because the tree builder refuses a dont_touch register
+(ODB-0370) and repair has no path through them to size them.
+
+An unused spare is known by its connections: every input on a net that
+only tie cells drive, every output open (``flow/spares.tcl``). The placed
+checks and the own checks set aside only such spares, and a spare that a
+change has wired in is judged like any other cell.
+
 Floorplan
 ---------
 
