@@ -239,6 +239,8 @@ dict for {corner libs} $corners {
     if {$nominal eq ""} {
       set nominal $work/nominal.spef
       define_process_corner -ext_model_index 0 X
+      # The extractor names its rule file by its absolute path; keep it out of the log
+      suppress_message RCX 435
       extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
       write_spef $nominal
     }
