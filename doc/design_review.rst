@@ -169,3 +169,73 @@ the plan and the requirements only.
      - bench run ``resets`` (a reset pin falling mid-cycle changes no output
        before the next edge); crossings check of the sign-off run
      - closed, bench at ``f76c342``
+
+Release 1.3 plan
+----------------
+
+The plan of release 1.3 (spare cells and the ECO stage) was reviewed by
+reading, and five faults were found and fixed before the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 25 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - E1
+     - The clock pins of unused spare flops are tied, so ``check_setup``
+       lists them as unclocked register pins and the placed check, and with
+       it ``make place`` and CI, stops.
+     - high
+     - The placed checks set aside only the unclocked pins of unused spares,
+       known by their connections (``flow/spares.tcl``), print how many, and
+       fail on every other line. The floorplan check leaves unused spare
+       scan flops out of the chain count the same way.
+     - first build with spares (:doc:`../runs/spares_first`): 76 pins set
+       aside in all four modes; the same checks on a database with one spare
+       wired in fail
+     - closed, build of ``8b5884b``
+   * - E2
+     - Spares inserted before scan stitching join the chains; inserted after
+       tie sharing, each of their inputs keeps a tie cell of its own; with
+       dont_touch set before the sharing, the sharing stops on ODB-0370.
+     - medium
+     - ``flow/global_place_post.tcl`` stitches the chains, inserts the spares,
+       shares the tie cells and only then sets dont_touch on the spare gates.
+     - first build with spares: 5,148 of 5,148 scan flops chained with 38
+       spare scan flops outside, 1,368 spare inputs on 188 tie cells,
+       dont_touch on 532 gates
+     - closed, build of ``8b5884b``
+   * - E3
+     - A trial ECO judged by its sign-off alone passes ``equiv`` and ``rtl``
+       with a clone that broke a scan chain, since both hold ``scan_en`` at 0.
+     - high
+     - The ECO stage runs the own checks, scan shift included, on the
+       variant's database, DEF and GDS.
+     - trial ECO (:doc:`../runs/eco_trial`)
+     - see the record
+   * - E4
+     - A base rebuilt by a newer tool or a changed flow script places
+       differently, and new metal drawn on it no longer fits the masks.
+     - high
+     - A digest of the final DEF's components (master, place and
+       orientation, fill included) is committed beside the spare-cell report,
+       and the ECO target stops unless the rebuilt base matches it.
+     - ``scripts/base_digest.py --check`` on the base and on a DEF with one
+       cell moved (fails); trial ECO
+     - see the record
+   * - E5
+     - The placed-cell goal of 42,000 leaves no room for spares, so adding
+       them fails the goal by itself.
+     - medium
+     - The limits allow 43,000 placed cells, 1,000 of them for spares and
+       their tie cells, and the README gives the count with and without
+       them, the latter against 42,000.
+     - spare-cell report: 44,211 with, 43,383 without, both over their
+       bounds on the first build because of the clock tree
+       (:doc:`../runs/spares_first`)
+     - open

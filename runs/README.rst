@@ -551,7 +551,18 @@ synthesis to the routed database (``place-8`` to ``route-2``) took 72 min 49 s:
 synthesis 1 min 16 s, floorplan 18 s, placement 10 min 05 s, clock tree
 1 min 49 s, global route 7 min 48 s and detailed route with fill 51 min 33 s.
 
+The first build of release 1.3, with spare cells, ran from a clean clone of
+commit ``8b5884b`` (:doc:`spares_first`). Its placement repair ended at
++0.014 ns, the tree stage at +0.074 ns after repair with 3,133 balance
+buffers, global route at -0.032 ns after repair, and the ECO's second round
+at +0.074 ns setup and +0.057 ns hold. It misses both goals of the limits,
+44,211 placed cells and 102.52 mW, because of the clock tree.
+
 Other records:
+
+- :doc:`spares_first` records the first build with spare cells and why its
+  clock tree grew.
+- :doc:`eco_trial` records the trial of the metal-only ECO stage on that build.
 
 - :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs,
   :doc:`release_1_0` is the release 1.0 run and :doc:`release_1_1` the

@@ -19,14 +19,43 @@ tree.
 
 Release 1.2 (`doc/release.rst`) is signed off: the release sign-off of the
 release 1.2 run printed `SIGNOFF PASS tyne_mpa: 30 passed; not applicable:
-frozen, levels, faults, record`, `signoff/pending` is empty, and all eight
-own checks pass. It meets the two goals that the limits added after
-release 1.1: full-load power 97.58 mW (at most 100.0) and 41,746 placed
-cells (at most 42,000). RTL freeze is declared at commit `f312119` and the
-outline is fixed: die 1825.92 x 1217.16 um (2,222,437 um2), core 1785.60 x
-1179.36 um (`doc/plan.rst`, RTL freeze).
+frozen, levels, faults, record`, and all eight own checks passed. It met
+the two goals that the limits added after release 1.1: full-load power
+97.58 mW (at most 100.0) and 41,746 placed cells (at most 42,000). RTL
+freeze is declared at commit `f312119` and the outline is fixed: die
+1825.92 x 1217.16 um (2,222,437 um2), core 1785.60 x 1179.36 um
+(`doc/plan.rst`, RTL freeze). The tag `release-1.2` marks it, and the views
+in `views/` are its views.
 
-The figures below come from the release 1.2 run (`runs/release_1_2.rst`):
+Release 1.3 is not signed off. It adds 38 groups of spare cells placed
+with the base layers (`doc/plan.rst`, Spare cells of release 1.3), a
+spare-cell report and a digest of the base layers, and a metal-only ECO
+stage with its own sign-off configuration (`doc/eco.rst`). Its limits allow
+43,000 placed cells, with at most 42,000 without the spares and their tie
+cells. The first full build with spares (`runs/spares_first.rst`, a clean
+clone of `8b5884b`) misses both goals, so it is not a release:
+
+| figure | release 1.2 | first build with spares | limit |
+|---|---|---|---|
+| placed cells | 41,746 | 44,211 | 43,000 |
+| placed cells without spares and their tie cells | 41,746 | 43,383 | 42,000 |
+| full-load power (sign-off `power`) | 97.58 mW | 102.52 mW | 100.0 mW |
+| clock tree power (sign-off) | 24.53 mW | 29.36 mW | |
+| balance buffers of the clock tree | 1,543 | 3,133 | |
+| setup, slow corner | +0.036 ns | +0.074 ns | 0 |
+| hold, fast corner | +0.072 ns | +0.057 ns | 0 |
+| port skew, slow corner | 0.344 ns | 0.460 ns | 0.5 ns |
+
+Its sign-off run gave `SIGNOFF FAIL tyne_mpa: 28 passed; failed: rebuilt,
+goals, record`, with DRC 0, LVS clean and every timing, clock, power-grid
+and function check passed; all eight own checks passed. The spares and
+their 182 tie cells are 828 of the 2,465 cells added; the rest is mostly
+the clock tree, whose balance step raised every register group to a late
+tail that the tree builder's latency balancing had made one level deeper
+(`runs/spares_first.rst`, Cause). The four misses stand in
+`signoff/pending`.
+
+The release 1.2 figures below come from the release 1.2 run (`runs/release_1_2.rst`):
 a clean clone of commit `d2cd6b7` with an empty `build/`, where `make
 signoff SIGNOFF_ARGS=--record` built the GDS and the views; its sign-off
 was stopped once `rebuilt` had failed on the release 1.1 views still
