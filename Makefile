@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/own_checks.mk
 include flow/views.mk
 include flow/picture.mk
+include eco/eco.mk
 
 .PHONY: model-test cases bench function early ci signoff
 
