@@ -153,6 +153,7 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make layout_figures LAYOUT_RUN=LABEL` | `doc/layout_figures.rst`, the layout figures of the integration notes, from the sign-off report, the own checks and the committed views |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the GDS from scratch, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`) |
+| `make eco-variant ECO=NAME`, `make eco-signoff ECO=NAME` | a metal-only change `eco/NAME.eco` on the spare cells of the released layout, as the flow variant `eco_NAME` with its views, and its sign-off with `signoff/eco_NAME.toml` and the own checks (`doc/eco.rst`); `make eco-paths` lists candidates |
 
 `build/` holds every generated file. Runs use 8 threads by default
 (`NUM_CORES`). In the release 1.2 run, from a clean clone and with a
