@@ -585,6 +585,7 @@ Other records:
   the typical and slow corners.
 - :doc:`clock_tree_rebuilt` records the clock tree trials and the tree of the third rebuild.
 - :doc:`eco_rounds` records the ECO in rounds.
+- :doc:`eco_trial` records the trial of the metal-only ECO stage on the spare cells.
 - :doc:`pdn_metal5_cells` records the Metal5 straps over the cells.
 - :doc:`power_full2` gives the power of ``full-2`` at idle, 25% and full load, at
   the typical and slow corners.
