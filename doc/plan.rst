@@ -832,9 +832,9 @@ in four steps.
    crosses one), which also builds the trunk from the ``clk``
    pin to the tree's root. The registers are then grouped by the clock net
    that reaches them, and every group whose mean arrival at the slow corner
-   is more than 0.25 ns before the latest group gets a buffer between the net
-   and its registers, one a pass, until it is within the window. This
-   balances gated subtrees against ungated ones.
+   is more than 0.25 ns before the 97th percentile of the registers' arrivals
+   gets a buffer between the net and its registers, one a pass, until it is
+   within the window. This balances gated subtrees against ungated ones.
 
 From release 1.2 the tree's buffers are sized to their loads
 (``flow/clock_size.tcl``). The tree builder, given the kit's buffers from
@@ -862,6 +862,22 @@ balance buffer in front of the register that launches it. The ECO's clock
 buffers (below) stay ``sg13g2_buf_8``: the ECO times the extracted wires,
 and a new cell on a load drops its input net's parasitics, so sizing there
 would time that net without its wire.
+
+From release 1.3 the balance step shares its buffers and hangs its window
+lower. Where every load of a tree net leads only to early groups, and no
+other pin is on those groups' nets, one buffer in front of all its loads, at
+the highest such net, delays them all by the step that one buffer a group
+gives (``CLOCK_BALANCE_HOIST``). The window hung from the 99th percentile
+until release 1.2. In the first build with spares about 3% of the
+registers, the south half of the former and lane 2's seed stages, arrived
+up to 0.24 ns after the rest, one delay buffer of the tree builder deeper
+than in release 1.2, and the 99th percentile lay inside that tail, so every
+other group was raised into it: 3,133 balance buffers against 1,543
+(``runs/spares_first.rst``). The 97th percentile
+(``CLOCK_BALANCE_PERCENTILE``) lies below the tail. On that build's
+placement, shared buffers alone gave 2,209 balance buffers at the same mean
+arrival (3.145 ns) and spread (0.66 ns), and with the 97th percentile 850,
+at a mean of 2.960 ns and the same spread (``runs/clock_balance_tail.rst``).
 
 The SRAMs are clocked early on purpose. Each gets a buffer of its own from
 a tree buffer whose arrival is at least 0.7 ns before the mean register

@@ -50,7 +50,59 @@ proc launch_slack {clock_pins} {
   return $worst
 }
 
-proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launch_margin ""}} {
+# Net at the input of a net's driving buffer, or "" at a gate or a port
+proc balance_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} { return "" }
+      set parent [[$driver findITerm A] getNet]
+      return [expr {$parent eq "NULL" ? "" : $parent}]
+    }
+  }
+  return ""
+}
+
+# 1 if every load of the net is a register of an early group on this net
+# (and nothing else is on it), or a buffer whose output net is so, recursively
+proc balance_all_early {net groups early_groups} {
+  set name [$net getName]
+  if {[dict exists $::balance_memo $name]} { return [dict get $::balance_memo $name] }
+  set result 0
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] && ![llength [$net getBTerms]]} {
+    if {[dict exists $early_groups $name]} {
+      set result [expr {[llength $loads] == [llength [dict get $groups $name]]}]
+    } elseif {![dict exists $groups $name]} {
+      set result 1
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} { set result 0; break }
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL" || ![balance_all_early $out $groups $early_groups]} { set result 0; break }
+      }
+    }
+  }
+  dict set ::balance_memo $name $result
+  return $result
+}
+
+# Register groups at or below a net
+proc balance_groups_below {net groups} {
+  set name [$net getName]
+  if {[dict exists $groups $name]} { return [list $name] }
+  set below {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set out [[[$iterm getInst] findITerm X] getNet]
+    if {$out ne "NULL"} {
+      lappend below {*}[balance_groups_below $out $groups]
+    }
+  }
+  return $below
+}
+
+proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launch_margin ""} {hoist 0} {percentile 0.99}} {
   set block [ord::get_db_block]
   set added 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -65,8 +117,8 @@ proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launc
     if {![dict size $arrivals]} {
       error "clock balance: no register groups on $clock"
     }
-    # The window hangs from the 99th percentile of the registers, so that a
-    # few late registers on a long wire don't pull every group up to them.
+    # The window hangs from a percentile of the registers, so that a few late
+    # registers on a long wire don't pull every group up to them.
     set weighted {}
     dict for {name arrival} $arrivals {
       foreach pin [dict get $groups $name] {
@@ -74,10 +126,10 @@ proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launc
       }
     }
     set weighted [lsort -real $weighted]
-    set latest [lindex $weighted [expr {int(0.99 * ([llength $weighted] - 1))}]]
+    set latest [lindex $weighted [expr {int($percentile * ([llength $weighted] - 1))}]]
     set earliest [lindex $weighted 0]
-    puts [format "clock balance %s pass %d: groups %d, mean arrival %.3f to %.3f ns, 99th percentile %.3f ns" \
-      $clock $pass [dict size $arrivals] $earliest [lindex $weighted end] $latest]
+    puts [format "clock balance %s pass %d: groups %d, mean arrival %.3f to %.3f ns, percentile %.2f at %.3f ns" \
+      $clock $pass [dict size $arrivals] $earliest [lindex $weighted end] $percentile $latest]
     # A group whose registers launch a path with less setup slack than the
     # window and the given margin stays early: a later clock there would take
     # the slack of that path, such as a clock gate's enable across the die.
@@ -92,8 +144,61 @@ proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launc
       }
     }
     set early 0
+    set units [$block getDbUnitsPerMicron]
+    # Shared balance buffers: a net whose loads are all early groups, or
+    # buffers that lead only to early groups, takes one buffer in front of all
+    # its loads, at the highest such net. That delays every group below it by
+    # the same step as one buffer a group, for fewer cells.
+    set hoisted {}
+    if {$hoist} {
+      set early_groups {}
+      dict for {name arrival} $arrivals {
+        if {$arrival < $latest - $window && $name ni $held} {
+          dict set early_groups $name 1
+        }
+      }
+      set ::balance_memo {}
+      set tops {}
+      dict for {name flag} $early_groups {
+        set net [$block findNet $name]
+        if {![balance_all_early $net $groups $early_groups]} continue
+        set top $net
+        while {[set parent [balance_parent $top]] ne "" && [balance_all_early $parent $groups $early_groups]} {
+          set top $parent
+        }
+        if {$top ne $net} {
+          dict set tops [$top getName] 1
+        }
+      }
+      dict for {top_name flag} $tops {
+        set top [$block findNet $top_name]
+        set loads [lmap iterm [$top getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set load_pins {}
+        set x 0.0
+        set y 0.0
+        foreach iterm $loads {
+          lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
+          set x [expr {$x + $pin_x}]
+          set y [expr {$y + $pin_y}]
+        }
+        set location [list [expr {$x / [llength $loads] / $units}] [expr {$y / [llength $loads] / $units}]]
+        lappend hoisted {*}[balance_groups_below $top $groups]
+        incr added
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets $top_name] -load_pins $load_pins -location $location \
+          -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+        set new_net [[lindex $loads 0] getNet]
+        $new_net setSigType CLOCK
+        foreach iterm [$new_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend new [$iterm getInst]
+          }
+        }
+        incr early
+      }
+    }
     dict for {name arrival} $arrivals {
-      if {$arrival >= $latest - $window || $name in $held} continue
+      if {$arrival >= $latest - $window || $name in $held || $name in $hoisted} continue
       # A buffer between the net and its registers only, so that anything else
       # on the net, such as a lower buffer, keeps its arrival
       set pins [dict get $groups $name]
@@ -104,7 +209,6 @@ proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launc
         set x [expr {$x + $pin_x}]
         set y [expr {$y + $pin_y}]
       }
-      set units [$block getDbUnitsPerMicron]
       set location [list [expr {$x / [llength $pins] / $units}] [expr {$y / [llength $pins] / $units}]]
       incr added
       insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $pins -location $location \
@@ -122,6 +226,9 @@ proc balance_clock_tree {clock window buffer_cell passes {size_target ""} {launc
     }
     if {[llength $held]} {
       puts "clock balance $clock pass $pass: [llength $held] early groups held for their launch slack"
+    }
+    if {[llength $hoisted]} {
+      puts "clock balance $clock pass $pass: [llength $hoisted] early groups delayed by a buffer on their parent net"
     }
     if {!$early} break
     estimate_parasitics -placement

@@ -19,6 +19,12 @@ export CLOCK_SIZE_LEVELS ?= 1
 # Balance buffers leave early any group whose registers launch a path with less
 # setup slack than the balance window and this margin (flow/clock_balance.tcl).
 export CLOCK_BALANCE_LAUNCH_MARGIN ?= 0.05
+# Early groups that share a parent net, up to the highest net whose every load
+# leads only to early groups, take one balance buffer there. The window hangs
+# from this percentile of the registers' arrivals, below the late tail of the
+# tree (runs/clock_balance_tail.rst).
+export CLOCK_BALANCE_HOIST ?= 1
+export CLOCK_BALANCE_PERCENTILE ?= 0.97
 export PRE_CTS_TCL      = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL     = $(FLOW_DIR)/cts_post.tcl
 # Port budgets count from the mean clock arrival once the tree exists, so timing

@@ -80,9 +80,9 @@ estimate_parasitics -placement
 # Sinks across an SRAM stack from their driver are split off first (five in the
 # third rebuild's tree). Pins over 0.16 ns at the slow corner, the SDC's 0.20 ns
 # less room for the routed wires, get buffers next. The register groups are
-# then balanced to
-# within 0.25 ns of the latest, which leaves 0.10 ns of the 0.35 ns spread aimed
-# at for routing (doc/plan.rst, Clock tree). An early group whose registers
+# then balanced to within 0.25 ns of CLOCK_BALANCE_PERCENTILE of the registers'
+# arrivals, with shared buffers where sibling groups are all early (doc/plan.rst,
+# Clock tree). An early group whose registers
 # launch a path with less than the window and CLOCK_BALANCE_LAUNCH_MARGIN of
 # setup slack is left early.
 # Each step's new buffers start as sg13g2_buf_8 and are then sized to their
@@ -106,7 +106,8 @@ for {set pass 5} {$pass <= 8} {incr pass} {
   if {![repair_clock_slew 0.16 sg13g2_buf_8 clock_slew_$pass]} break
   estimate_parasitics -placement
 }
-balance_clock_tree clk 0.25 sg13g2_buf_4 4 $size_target $::env(CLOCK_BALANCE_LAUNCH_MARGIN)
+balance_clock_tree clk 0.25 sg13g2_buf_4 4 $size_target $::env(CLOCK_BALANCE_LAUNCH_MARGIN) \
+  $::env(CLOCK_BALANCE_HOIST) $::env(CLOCK_BALANCE_PERCENTILE)
 estimate_parasitics -placement
 
 # SRAM clock buffers
