@@ -216,8 +216,10 @@ reading, and five faults were found and fixed before the first run.
      - high
      - The ECO stage runs the own checks, scan shift included, on the
        variant's database, DEF and GDS.
-     - trial ECO (:doc:`../runs/eco_trial`)
-     - see the record
+     - trial ECO (:doc:`../runs/eco_trial`): every own check passes on the
+       variant, scan shift with 9 of 9 chains and 5,148 flops; the clone
+       takes functional loads only
+     - closed, trial at ``d31f435``
    * - E4
      - A base rebuilt by a newer tool or a changed flow script places
        differently, and new metal drawn on it no longer fits the masks.
@@ -225,9 +227,11 @@ reading, and five faults were found and fixed before the first run.
      - A digest of the final DEF's components (master, place and
        orientation, fill included) is committed beside the spare-cell report,
        and the ECO target stops unless the rebuilt base matches it.
-     - ``scripts/base_digest.py --check`` on the base and on a DEF with one
-       cell moved (fails); trial ECO
-     - see the record
+     - ``scripts/base_digest.py --check`` passes on the first build's DEF
+       and fails on a copy with one cell moved; the trial ECO checked its
+       base, and its variant's DEF, against that build's digest
+     - stage closed; the digest of the released base is committed with the
+       release
    * - E5
      - The placed-cell goal of 42,000 leaves no room for spares, so adding
        them fails the goal by itself.

@@ -1,8 +1,8 @@
 ECO trial on the spare cells
 ============================
 
-The trial ran the ECO stage (:doc:`../doc/eco`) once on the release 1.3
-base, with ``eco/trial.eco``: a launch register cloned onto a spare scan
+The trial ran the ECO stage (:doc:`../doc/eco`) once on the first build
+with spares (:doc:`spares_first`), with ``eco/trial.eco``: a launch register cloned onto a spare scan
 flop, a spare ``sg13g2_buf_4`` and a spare pair of ``sg13g2_inv_1`` on two
 long nets, all with the function unchanged. It was signed off with
 ``signoff/eco_trial.toml``.

@@ -55,6 +55,23 @@ tail that the tree builder's latency balancing had made one level deeper
 (`runs/spares_first.rst`, Cause). The four misses stand in
 `signoff/pending`.
 
+The ECO stage was tried once on that build (`runs/eco_trial.rst`): a
+launch register cloned onto a spare scan flop, with a spare buffer and a
+spare inverter pair on two long nets. `frozen` passed with 0 cells added,
+moved or resized and 138 nets rerouted, `equiv` and `rtl` proved the clone,
+and every own check passed on the variant, scan shift included. Its
+sign-off ended `SIGNOFF FAIL eco_trial: 29 passed; failed: goals, record`,
+on the base's goals and on a missing `--record` row, both in
+`signoff/pending`.
+
+The balance step of the clock tree now shares its buffers between early
+sibling groups and hangs its window from the 97th percentile of the
+registers, below the late tail (`runs/clock_balance_tail.rst`). On the
+first build's placement that took the tree stage from 3,133 balance
+buffers to 850, which puts the estimate at about 42,000 placed cells. It
+was judged at the tree stage and global route only; no build of it has
+been routed or signed off yet.
+
 The release 1.2 figures below come from the release 1.2 run (`runs/release_1_2.rst`):
 a clean clone of commit `d2cd6b7` with an empty `build/`, where `make
 signoff SIGNOFF_ARGS=--record` built the GDS and the views; its sign-off
