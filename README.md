@@ -113,6 +113,19 @@ The clock tree draws 24.54 mW at full load where release 1.1's drew 43.35.
 
 Known weaknesses, each with its record:
 
+- Release 1.3 is not signed off, and no build of the present flow has been
+  routed: the balance change was judged at the tree stage and global route
+  only (`runs/clock_balance_tail.rst`). Its port skew after routing is not
+  known; a port register in the late tail would lie up to 0.40 ns after the
+  mean at the tree stage, against 0.5 ns allowed.
+- Most tight launch registers have their `RESET_B` on a shared tie cell
+  that already serves 8 pins, so a clone of them on a spare flop would break
+  the fanout limit; the trial ECO cloned the first register with room
+  (`runs/eco_trial.rst`). The ECO stage's antenna repairs (layer change,
+  spare diode) were not exercised, since the trial needed none.
+- The spare clock gates and flops carry no dont_touch (the tree builder
+  refuses a dont_touch register); the spare-cell report fails the build if
+  any spare was moved, resized or removed.
 - The register arrival spread at the slow corner is 0.641 ns with the 5%
   derate (own check `clock_tree`; 0.697 ns in release 1.1), against the
   0.35 ns aimed at in `doc/plan.rst`, Clock tree.
@@ -170,6 +183,7 @@ pytest. `.ci/run` checks for them and installs pytest if it is missing.
 | `make layout_figures LAYOUT_RUN=LABEL` | `doc/layout_figures.rst`, the layout figures of the integration notes, from the sign-off report, the own checks and the committed views |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | the GDS from scratch, the whole sign-off run and the own checks (`SIGNOFF_ARGS=--record` keeps the figures in `runs/signoff.csv`) |
+| `make spare-report` | `build/views/tyne_mpa_spares.txt`, every spare cell of the final database with its group and place, checked against the insertion record (`make views` also writes it and the base digest) |
 | `make eco-variant ECO=NAME`, `make eco-signoff ECO=NAME` | a metal-only change `eco/NAME.eco` on the spare cells of the released layout, as the flow variant `eco_NAME` with its views, and its sign-off with `signoff/eco_NAME.toml` and the own checks (`doc/eco.rst`); `make eco-paths` lists candidates |
 
 `build/` holds every generated file. Runs use 8 threads by default
