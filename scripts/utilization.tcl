@@ -33,25 +33,7 @@ proc files_entry {root key} {
   return $root/$path
 }
 
-# A path relative to the project's root, symbolic links kept
-proc relative {path} {
-  global root
-  set parts {}
-  foreach part [file split [file join [pwd] $path]] {
-    if {$part eq "."} continue
-    if {$part eq ".."} {
-      set parts [lrange $parts 0 end-1]
-      continue
-    }
-    lappend parts $part
-  }
-  set base [file split $root]
-  set common 0
-  while {$common < [llength $base] && [lindex $parts $common] eq [lindex $base $common]} {
-    incr common
-  }
-  return [join [concat [lrepeat [expr {[llength $base] - $common}] ..] [lrange $parts $common end]] /]
-}
+source [file join $root scripts relative_path.tcl]
 
 set odb_file [expr {[info exists ::env(ODB_FILE)] ? $::env(ODB_FILE) : [files_entry $root odb]}]
 set plan_file [expr {[info exists ::env(PLAN_FILE)] ? $::env(PLAN_FILE) : "$root/flow/plan.tcl"}]
