@@ -86,3 +86,20 @@ variant holds 41,728 cells after global route against the first build's
 43,977; the first build's detailed route and ECO added 234 more, which
 would give about 41,960 placed cells with the spares. Its detailed route,
 ECO, power and sign-off have not been run.
+
+Detailed route and the first ECO round
+--------------------------------------
+
+The same clone then ran ``make gds`` from global route. Detailed routing
+ended with 0 violations and 41,740 cells (the first build: 43,990). The
+flow's scores (``routed.score``, ``eco_round1.score``)::
+
+   routed      setup_wns -0.0506 hold_wns -0.0841 slew 29 capacitance 0 clock_slew 1
+   eco round 1 setup_wns 0.0278 hold_wns 0.0683 slew 5 capacitance 0 clock_slew 1
+
+The first build's routed score was ``setup_wns -0.1352 hold_wns 0.0130
+slew 33 capacitance 0 clock_slew 1`` and its first round's ``setup_wns
+0.0727 hold_wns 0.0528 slew 4 capacitance 0 clock_slew 0``. After the first
+round one clock pin is still over the 0.20 ns clock-path limit. The later
+ECO rounds, the GDS, power and sign-off of this variant were stopped
+unfinished with the session.
