@@ -68,9 +68,10 @@ The balance step of the clock tree now shares its buffers between early
 sibling groups and hangs its window from the 97th percentile of the
 registers, below the late tail (`runs/clock_balance_tail.rst`). On the
 first build's placement that took the tree stage from 3,133 balance
-buffers to 850, which puts the estimate at about 42,000 placed cells. It
-was judged at the tree stage and global route only; no build of it has
-been routed or signed off yet.
+buffers to 850. In a scratch clone it routed to 0 violations with 41,740
+cells, and its first ECO round reached +0.028 ns setup and +0.068 ns hold
+with one clock pin still over the limit; its later rounds, power and
+sign-off have not been run.
 
 The release 1.2 figures below come from the release 1.2 run (`runs/release_1_2.rst`):
 a clean clone of commit `d2cd6b7` with an empty `build/`, where `make
@@ -113,9 +114,9 @@ The clock tree draws 24.54 mW at full load where release 1.1's drew 43.35.
 
 Known weaknesses, each with its record:
 
-- Release 1.3 is not signed off, and no build of the present flow has been
-  routed: the balance change was judged at the tree stage and global route
-  only (`runs/clock_balance_tail.rst`). Its port skew after routing is not
+- Release 1.3 is not signed off, and no build of the present flow has
+  reached the GDS: the balance change was routed once in a scratch clone,
+  through the ECO's first round (`runs/clock_balance_tail.rst`). Its port skew after routing is not
   known; a port register in the late tail would lie up to 0.40 ns after the
   mean at the tree stage, against 0.5 ns allowed.
 - Most tight launch registers have their `RESET_B` on a shared tie cell
