@@ -5,7 +5,7 @@
 #   make eco-variant ECO=NAME    eco/NAME.eco on a copy of the released base, as
 #                                the ORFS variant eco_NAME, with its views
 #   make eco-signoff ECO=NAME    signoff/eco_NAME.toml, then the own checks on the
-#                                variant
+#                                variant (SIGNOFF_ARGS=--record keeps its figures)
 #   make eco-own-checks ECO=NAME the own checks on the variant alone
 #   make eco-paths               launch registers of the base's tightest setup
 #                                paths and long nets, with the nearest spares
@@ -74,7 +74,7 @@ eco-own-checks:
 ECO_ROOT = $(if $(ECO_PATCH),$(ECO_DIR)/tree,$(ROOT_DIR))
 
 eco-signoff: $(ECO_GDS) $(if $(ECO_PATCH),eco-tree)
-	cd $(ECO_ROOT) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(ECO_VARIANT); status=$$?; \
+	cd $(ECO_ROOT) && signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/$(ECO_VARIANT); status=$$?; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
