@@ -138,8 +138,12 @@ $(STAGE_DIR)/routed.odb: $(STAGE_DIR)/grt.odb
 # Last setup, hold and slew misses on the routed database
 # Each round is a session of its own on the last round's database and SPEF.
 # The rounds stop when one finds nothing to fix or fixes nothing, or after
-# ECO_ROUNDS. The stage keeps the best of the routed database and the rounds'
-# outputs (flow/eco_best.py), not the last.
+# ECO_ROUNDS. A round that stops with an error ends the rounds: it leaves
+# eco_roundN.failed and no database, and the earlier databases stay the
+# candidates (the release 1.3 build's third round stopped in repair_timing with
+# RSZ-0074 on a net whose global route reached 1 of its 4 pins). The stage
+# keeps the best of the routed database and the rounds' outputs
+# (flow/eco_best.py), not the last.
 ECO_ROUNDS ?= 3
 $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(FLOW_MK_DIR)/clock_balance.tcl $(FLOW_MK_DIR)/eco_best.py $(LATE_MK)
 	$(STAMP) $(STAGE_DIR)/eco.start
@@ -150,7 +154,12 @@ $(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(FLOW_MK_DIR)/clock_ba
 	  output=$(STAGE_DIR)/eco_round$$round; \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/eco.tcl ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=$$output \
 	    RUN_LOG_NAME_STEM=eco_round$$round; \
-	  test -f $$output.sdc || { echo "eco round $$round did not pass, see $(LOGS)/eco_round$$round.log"; exit 1; }; \
+	  if [ ! -f $$output.sdc ]; then \
+	    echo "eco round $$round did not pass, see $(LOGS)/eco_round$$round.log; the stage keeps the best of the earlier databases" \
+	      | tee $(STAGE_DIR)/eco_round$$round.failed; \
+	    rm -f $$output.odb $$output.score $$output.status $${output}_slow.spef $${output}_fast.spef; \
+	    break; \
+	  fi; \
 	  input=$$output; candidates="$$candidates $$output"; \
 	  [ "$$(cat $$output.status)" = changed ] || break; \
 	done; \
