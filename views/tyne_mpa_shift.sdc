@@ -45,20 +45,20 @@ set_timing_derate -late -net_delay 1.05
 # budget less it, late for -max and early for -min, which times every port as the
 # reference pin does. Set tyne_corner to slow, typ or fast before reading this
 # file (a sign-off run's SIGNOFF_CORNER serves too); the default is slow.
-#   slow cfg_clk: u_cfg_port.hold_address[13]$_DFF_P_/CLK
-#   slow clk: u_former.g_outer[1].g_slot[0].g_point[3].x_q[0]$_DFF_P_/CLK
-#   typ cfg_clk: u_cfg_port.hold_address[13]$_DFF_P_/CLK
-#   typ clk: u_overlap.g_pending[13].stage_q[10]$_DFF_P_/CLK
-#   fast cfg_clk: u_cfg_port.hold_address[13]$_DFF_P_/CLK
-#   fast clk: u_regs.address_q[0]$_DFF_P_/CLK
+#   slow cfg_clk: u_cfg_port.hold_write_data[11]$_DFF_P_/CLK
+#   slow clk: u_lane2.product_q[1][7]$_DFF_P_/CLK
+#   typ cfg_clk: u_cfg_port.hold_write_data[11]$_DFF_P_/CLK
+#   typ clk: u_lane2.product_q[1][115]$_DFF_P_/CLK
+#   fast cfg_clk: u_cfg_port.hold_write_data[11]$_DFF_P_/CLK
+#   fast clk: u_lane2.negative_q[1][1]$_DFF_P_/CLK
 if {![info exists ::tyne_corner] && [info exists ::SIGNOFF_CORNER]} {
   regexp {^(slow|typ|fast)} $::SIGNOFF_CORNER -> ::tyne_corner
 }
 if {![info exists ::tyne_corner]} { set ::tyne_corner slow }
 switch -- $::tyne_corner {
-  slow { array set tyne_arrival {cfg_clk,late 0.8882 cfg_clk,early 0.8036 clk,late 3.0189 clk,early 2.7314} }
-  typ { array set tyne_arrival {cfg_clk,late 0.5522 cfg_clk,early 0.4996 clk,late 1.8850 clk,early 1.7054} }
-  fast { array set tyne_arrival {cfg_clk,late 0.3630 cfg_clk,early 0.3284 clk,late 1.2496 clk,early 1.1306} }
+  slow { array set tyne_arrival {cfg_clk,late 0.8481 cfg_clk,early 0.7673 clk,late 3.1424 clk,early 2.8431} }
+  typ { array set tyne_arrival {cfg_clk,late 0.5284 cfg_clk,early 0.4781 clk,late 1.9634 clk,early 1.7764} }
+  fast { array set tyne_arrival {cfg_clk,late 0.3492 cfg_clk,early 0.3159 clk,late 1.3157 clk,early 1.1904} }
   default { error "tyne_corner is one of slow, typ, fast, not $::tyne_corner" }
 }
 
