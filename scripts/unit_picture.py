@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Picture of the placed cells of tyne_mpa coloured by unit, from a DEF."""
+"""Picture of the placed cells of tyne_mpa coloured by unit, from a DEF.
+
+Spare cells (instances named spare_gNN_...) are drawn in a colour of their own
+on top of the logic, each group framed, whether or not a change has wired them in.
+"""
 
 import argparse
 import re
@@ -26,11 +30,14 @@ UNITS = [
     ("u_regs", "regs", "#ff8c1a"),
     ("u_cfg_port", "cfg port", "#e377c2"),
     ("clock", "clock tree", "#5a3a22"),
+    ("spare", "spare cells", "#00d8ff"),
 ]
 UNIT_NAMES = {key: text for key, text, _ in UNITS}
 CLOCK_NAMES = re.compile(r"(clkbuf_|clkload|clock_balance_|clock_slew_|sram_clkbuf_|delaybuf_|eco\d+_clkbuf)")
 UNNAMED = re.compile(r"_\d+_|(fanout|hold|wire|input|output|rebuffer|load_slew|split|clone|max_length|max_cap)\d+")
 PHYSICAL_MASTERS = re.compile(r"sg13g2_(fill|decap|antenna)")
+SPARE_NAMES = re.compile(r"spare_g(\d+)_")
+SPARE_FRAME_COLOUR = "#000000"
 SRAM_COLOUR = "#f2f2f2"
 PIN_COLOUR = "#000000"
 TEXT_COLOUR = "#202020"
@@ -124,6 +131,8 @@ def parse_entry(section, entry, design):
 
 
 def unit_of(name):
+    if SPARE_NAMES.match(name):
+        return "spare"
     if CLOCK_NAMES.match(name):
         return "clock"
     if UNNAMED.fullmatch(name):
@@ -147,7 +156,7 @@ def spread_units(labels, nets):
             if label is not None:
                 continue
             votes = Counter(labels.get(other) for other in neighbours.get(name, ()))
-            for ignored in (None, "clock", "other"):
+            for ignored in (None, "clock", "other", "spare"):
                 votes.pop(ignored, None)
             if votes:
                 found[name] = votes.most_common(1)[0][0]
@@ -192,7 +201,7 @@ def place_cells(design, sizes, program):
     srams = []
     missing = set()
     for name, master, x, y, orient in design["components"]:
-        if PHYSICAL_MASTERS.match(master):
+        if PHYSICAL_MASTERS.match(master) and not SPARE_NAMES.match(name):
             continue
         if master not in sizes:
             missing.add(master)
@@ -308,6 +317,16 @@ def main():
     for name, box in cells:
         top.shapes(layers[units[name]]).insert(box)
 
+    # A frame round each spare group, 4 um outside its cells
+    spare_frame_layer = layout.layer(104, 0)
+    groups = {}
+    for name, box in cells:
+        match = SPARE_NAMES.match(name)
+        if match:
+            groups[match.group(1)] = groups[match.group(1)] + box if match.group(1) in groups else box
+    for box in groups.values():
+        top.shapes(spare_frame_layer).insert(frame(box.enlarged(round(4 * dbu), round(4 * dbu)), round(2 * dbu)))
+
     generator = kdb.TextGenerator.default_generator()
     draw_srams(top, sram_layer, text_layer, generator, srams, dbu)
 
@@ -324,7 +343,8 @@ def main():
 
     # Rendering
     styles = [(layers[key], colour, colour) for key, _, colour in UNITS]
-    styles += [(sram_layer, SRAM_COLOUR, "#404040"), (pin_layer, PIN_COLOUR, PIN_COLOUR),
+    styles += [(spare_frame_layer, SPARE_FRAME_COLOUR, SPARE_FRAME_COLOUR),
+               (sram_layer, SRAM_COLOUR, "#404040"), (pin_layer, PIN_COLOUR, PIN_COLOUR),
                (text_layer, TEXT_COLOUR, TEXT_COLOUR), (outline_layer, "#404040", "#404040")]
     area = die + kdb.Box(die.left, bottom, die.right, die.top)
     save_picture(layout, styles, area, args.width, args.png_file, [
@@ -334,7 +354,8 @@ def main():
 
     left = sum(labels[name] is None and units[name] == "other" for name in labels)
     print(f"unit_picture: {len(cells)} cells, {unnamed} named by no unit, of which {unnamed - left} take their "
-          f"neighbours' unit; {len(srams)} SRAMs, {len(design['pins'])} pins; {args.png_file}")
+          f"neighbours' unit; {len(srams)} SRAMs, {len(design['pins'])} pins, {len(groups)} spare groups; "
+          f"{args.png_file}")
     for key, text, _ in UNITS:
         print(f"  {text:32s} {counts[key]:6d}")
 
