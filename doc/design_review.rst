@@ -197,8 +197,10 @@ reading, and five faults were found and fixed before the first run.
        scan flops out of the chain count the same way.
      - first build with spares (:doc:`../runs/spares_first`): 76 pins set
        aside in all four modes; the same checks on a database with one spare
-       wired in fail
-     - closed, build of ``8b5884b``
+       wired in fail. Release 1.3 run (:doc:`../runs/release_1_3`): 76 pins
+       set aside in each of the four modes, 38 unused spare scan flops out of
+       the chain count, ``make place`` and the placed checks pass
+     - closed, release 1.3 run
    * - E2
      - Spares inserted before scan stitching join the chains; inserted after
        tie sharing, each of their inputs keeps a tie cell of its own; with
@@ -208,18 +210,21 @@ reading, and five faults were found and fixed before the first run.
        shares the tie cells and only then sets dont_touch on the spare gates.
      - first build with spares: 5,148 of 5,148 scan flops chained with 38
        spare scan flops outside, 1,368 spare inputs on 188 tie cells,
-       dont_touch on 532 gates
-     - closed, build of ``8b5884b``
+       dont_touch on 532 gates. Release 1.3 run: the same figures, and the
+       spare-cell report of its final database finds all 646 spares where
+       the insertion put them
+     - closed, release 1.3 run
    * - E3
      - A trial ECO judged by its sign-off alone passes ``equiv`` and ``rtl``
        with a clone that broke a scan chain, since both hold ``scan_en`` at 0.
      - high
      - The ECO stage runs the own checks, scan shift included, on the
        variant's database, DEF and GDS.
-     - trial ECO (:doc:`../runs/eco_trial`): every own check passes on the
+     - trial ECO on the release 1.3 layout (:doc:`../runs/eco_trial`):
+       ``SIGNOFF PASS eco_trial`` and every own check passes on the
        variant, scan shift with 9 of 9 chains and 5,148 flops; the clone
        takes functional loads only
-     - closed, trial at ``d31f435``
+     - closed, trial on the release 1.3 layout
    * - E4
      - A base rebuilt by a newer tool or a changed flow script places
        differently, and new metal drawn on it no longer fits the masks.
@@ -228,10 +233,12 @@ reading, and five faults were found and fixed before the first run.
        orientation, fill included) is committed beside the spare-cell report,
        and the ECO target stops unless the rebuilt base matches it.
      - ``scripts/base_digest.py --check`` passes on the first build's DEF
-       and fails on a copy with one cell moved; the trial ECO checked its
-       base, and its variant's DEF, against that build's digest
-     - stage closed; the digest of the released base is committed with the
-       release
+       and fails on a copy with one cell moved. The digest of the release
+       1.3 layout is committed (``views/tyne_mpa_components.sha256``,
+       132,877 components); the release run's ``rebuilt`` compared it with
+       the one its own build wrote, and the trial ECO checked its base and
+       its variant's DEF against it (PASS)
+     - closed, release 1.3
    * - E5
      - The placed-cell goal of 42,000 leaves no room for spares, so adding
        them fails the goal by itself.
@@ -239,7 +246,9 @@ reading, and five faults were found and fixed before the first run.
      - The limits allow 43,000 placed cells, 1,000 of them for spares and
        their tie cells, and the README gives the count with and without
        them, the latter against 42,000.
-     - spare-cell report: 44,211 with, 43,383 without, both over their
-       bounds on the first build because of the clock tree
-       (:doc:`../runs/spares_first`)
-     - open
+     - spare-cell report and sign-off ``placement``: 44,211 with, 43,383
+       without on the first build, both over their bounds because of the
+       clock tree (:doc:`../runs/spares_first`); 41,998 with (at most
+       43,000) and 41,170 without (at most 42,000) in the release 1.3 run,
+       after the balance change (:doc:`../runs/clock_balance_tail`)
+     - closed, release 1.3 run

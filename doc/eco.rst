@@ -28,7 +28,9 @@ Running an ECO
        final database, DEF, netlist, SPEF, GDS and views
    * - ``make eco-signoff ECO=NAME``
      - the variant's GDS, then ``signoff run signoff/eco_NAME.toml`` and the
-       own checks on the variant
+       own checks on the variant; ``SIGNOFF_ARGS=--record`` passes
+       ``--record`` to the sign-off, which writes the variant's figures into
+       ``runs/signoff.csv``
    * - ``make eco-own-checks ECO=NAME``
      - the own checks on the variant alone
 
