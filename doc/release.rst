@@ -1,5 +1,264 @@
-Release 1.2
+Release 1.3
 ===========
+
+Release 1.3 of ``tyne_mpa`` is the commit that records the release 1.3 run
+(:doc:`../runs/release_1_3`). The run started from a clean clone of commit
+``3252a7e`` with an empty ``build/`` as ``make signoff
+SIGNOFF_ARGS=--record``, once the views of that layout were committed, and
+its sign-off ended ``SIGNOFF PASS``; all eight own checks pass. The commits after ``3252a7e`` up to the release
+change only documents, records, pictures, the ECO trial's change file and
+the unit picture's script, none of which a step of ``make signoff`` reads,
+so the flow of the release commit is the flow that made the layout.
+
+It keeps the RTL, the testbench and the outline of release 1.2 and adds:
+
+- 38 groups of spare cells in the base layers, 646 spares in 10,480 um2
+  (doc/plan.rst, Spare cells of release 1.3), placed after scan stitching
+  and before tie sharing, each input on a tie cell and every output open.
+  ``make views`` writes the spare-cell report ``tyne_mpa_spares.txt``
+  (instance, cell, group, place) and the digest of the placed components
+  ``tyne_mpa_components.sha256``, both committed under ``views/`` and
+  compared by sign-off's ``rebuilt``.
+- A metal-only ECO stage (:doc:`eco`): ``make eco-variant`` and ``make
+  eco-signoff`` apply a change file ``eco/NAME.eco`` to spares of the
+  released routed database, stop unless the rebuilt base has the committed
+  digest, and judge the variant with ``signoff/eco_NAME.toml`` (the locked
+  limits and a ``[frozen]`` table on the base) and the own checks. It was
+  tried once (:doc:`../runs/eco_trial`).
+- The clock tree's balance step shares its buffers between early sibling
+  groups and hangs its window from the 97th percentile of the registers'
+  arrivals (:doc:`../runs/clock_balance_tail`): 850 balance buffers where
+  the first build with spares placed 3,133.
+- The ECO stage of the flow ends its rounds at a round that stops with an
+  error and keeps the best of the earlier databases. In this build the
+  third round stopped in ``repair_timing`` with RSZ-0074 on a net whose
+  global route reached 1 of its 4 pins; the second round, kept, had met
+  setup, hold and the clock-path slew limit.
+- The own checks print paths relative to the project root, and set aside
+  only unused spares, known by their connections.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - spare cells, area
+     - none
+     - 646 in 38 groups, 10,480 um2 (1.5% of the standard-cell area)
+   * - spares by cell
+     - none
+     - 38 each of ``sg13g2_sdfrbpq_1`` (2,413 um2), ``sg13g2_dfrbpq_1``
+       (1,862), ``sg13g2_slgcp_1`` (1,172), ``sg13g2_mux2_1`` (690),
+       ``sg13g2_dlygate4sd3_1`` (621), ``sg13g2_buf_4`` (552),
+       ``sg13g2_xor2_1`` (552), ``sg13g2_a21oi_1`` (345) and
+       ``sg13g2_o21ai_1`` (345); 76 each of ``sg13g2_nand2_1`` (552),
+       ``sg13g2_nor2_1`` (552), ``sg13g2_inv_1`` (414) and
+       ``sg13g2_antennanp`` (414)
+   * - placed cells (sign-off ``placement``; goal at most 43,000 from 1.3,
+       42,000 before)
+     - 41,746
+     - 41,998
+   * - placed cells without the spares and the tie cells that serve only
+       them (at most 42,000)
+     - 41,746
+     - 41,170
+   * - tie cells, of them serving spare inputs
+     - 820, none
+     - 1,005, 188 (182 of them serving spares only)
+   * - utilization (own check window 49% to 55%)
+     - 49.7%
+     - 49.5% without the unused spares, 50.0% with them
+   * - full-load power, sign-off ``power`` (at most 100.0 mW)
+     - 97.58 mW
+     - 95.29 mW
+   * - full / 25% / idle load, typical, total (``make power``)
+     - 97.29 / 25.81 / 7.93 mW
+     - 95.00 / 25.17 / 7.78 mW
+   * - full / 25% / idle load, slow, total (``make power``)
+     - 80.94 / 21.39 / 6.40 mW
+     - 79.13 / 20.88 / 6.29 mW
+   * - idle and 25% load, share of full-load standard-cell power, typical
+     - 11.2%, 34.9%
+     - 11.3%, 35.1%
+   * - clock tree at full load, typical (``make power``)
+     - 24.54 mW
+     - 22.16 mW
+   * - setup, slow corner
+     - +0.036 ns
+     - +0.019 ns
+   * - hold, fast corner
+     - +0.072 ns
+     - +0.073 ns
+   * - port skew, slow / typical / fast (0.5 ns allowed)
+     - 0.344 / 0.204 / 0.108 ns
+     - 0.466 / 0.286 / 0.179 ns
+   * - register arrival spread with the derate, slow (own check ``clock_tree``)
+     - 0.641 ns
+     - 0.956 ns
+   * - mean ``clk`` register arrival (insertion), slow
+     - 2.900 ns
+     - 2.932 ns
+   * - register clock slew at typical (150 ps allowed)
+     - 112.6 ps
+     - 86.2 ps
+
+Delivered
+---------
+
+Every view is built by ``make views`` (``flow/views.mk``) from the final
+database in ``build/views``. The LEF, the three Liberty files, the three
+stand-alone SDCs, the spare-cell report and the base digest are also
+committed under ``views/``, and sign-off's ``rebuilt`` check compares them
+with those just built. The others are too large to commit and are rebuilt
+from the commit. Sizes are those of the release 1.3 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - bytes
+     - made by
+   * - layout
+     - ``tyne_mpa.gds``
+     - 50,261,532
+     - a copy of the flow's ``6_final.gds``
+   * - abstract: signal pins on their sides, obstructions on Metal1 to
+       Metal5, VDD and VSS as the TopMetal1 straps, TopMetal2 free
+     - ``tyne_mpa.lef`` (committed)
+     - 65,291
+     - ``flow/views/physical.tcl``
+   * - netlist for simulation and timing, without fill and antenna cells
+     - ``tyne_mpa.v``
+     - 5,410,925
+     - ``flow/views/physical.tcl``
+   * - netlist for LVS, every cell with VDD and VSS
+     - ``tyne_mpa_lvs.v``
+     - 12,025,837
+     - ``flow/views/physical.tcl``
+   * - Liberty at slow, typical and fast, each from a session of its own
+       with an SDC without port drivers or loads
+     - ``tyne_mpa_slow.lib``, ``tyne_mpa_typ.lib``, ``tyne_mpa_fast.lib``
+       (committed)
+     - 297,005, 297,000, 297,005
+     - ``flow/views/liberty.tcl``, ``flow/sdc/views.sdc``
+   * - parasitics, slow (capacitance x 1.12), typical (nominal), fast
+       (capacitance x 0.88)
+     - ``tyne_mpa_slow.spef``, ``tyne_mpa_typ.spef``, ``tyne_mpa_fast.spef``
+     - 42,210,329, 42,220,798, 42,236,970
+     - ``flow/extract.tcl``, ``flow/views/extract_typ.tcl``
+   * - constraints of each mode, standing alone
+     - ``tyne_mpa_func.sdc``, ``tyne_mpa_shift.sdc``,
+       ``tyne_mpa_capture.sdc`` (committed)
+     - 8,107, 8,001, 8,093
+     - ``flow/views/flatten_sdc.tcl``
+   * - spare cells: instance, cell, group, place and orientation, with the
+       counts by cell and the placed cells with and without spares
+     - ``tyne_mpa_spares.txt`` (committed)
+     - 36,876
+     - ``scripts/spare_report.tcl``, checked against the insertion record
+   * - digest of the placed components, fill included
+     - ``tyne_mpa_components.sha256`` (committed)
+     - 307
+     - ``scripts/base_digest.py``
+
+``make views`` checks the spare-cell report against the insertion record
+and ends with three checks of the views, each of which passed in the
+release 1.3 run::
+
+   spare_report: PASS: 646 spares as recorded, tyne_mpa_spares.txt
+   view_pins: PASS: 383 signal pins and 2 supply pins in the LEF, compared with both netlists and 385 GDS labels; obstructions on Metal1, Metal2, Metal3, Metal4, Metal5
+   view_timing: PASS: 4524 figures at slow, typ, fast, against 0.5 ps plus the port net's delay (largest against its bar: slow cfg_rdata[4] rise clock to output late: 0.23 ps of 0.59)
+   view_sdc: PASS: 6930 port and clock slacks of 9 modes and corners, against 0.2 ps (largest difference 0.10 ps)
+
+The LEF is byte-equal to release 1.2's, since the outline, pins and
+obstructions did not change; the Liberty and SDC views changed with the
+clock tree. The spare-cell report lists every spare with its cell, group,
+place and orientation, the spares by cell with their area, the tie cells
+that serve them and the placed cells with and without them. The digest is
+a SHA-256 over every placed component of the final DEF, fill included
+(``scripts/base_digest.py``); a metal-only change must keep it, and the ECO
+target stops unless a rebuilt base has it (:doc:`eco`). What the chip must
+provide around the block, and the figures of this layout that it needs, are
+in :doc:`integration`. ``make power`` gives power at idle, 25% and full
+load (:doc:`../runs/power_release_1_3`).
+
+Sign-off
+--------
+
+The release sign-off (:doc:`../runs/release_1_3`) printed::
+
+   SIGNOFF PASS tyne_mpa: 30 passed; not applicable: frozen, levels, faults, record
+
+Every check passed, and ``frozen``, ``levels``, ``faults`` and ``record``
+had nothing to judge. ``lock`` compared the locked limits and passed,
+``rebuilt`` compared the nine committed views, the spare-cell report and
+the digest among them, and ``goals`` passed with ``power_mw`` 95.293 mW
+(at most 100.0) and ``placed_cells`` 41,998 (at most 43,000). Setup
++0.019 ns at the slow corner, hold +0.073 ns at the fast corner, port skew
+at most 0.466 ns (0.5 ns allowed), register clock slew 86.2 ps at typical
+(150 ps allowed), DRC 0 violations, LVS clean (132,877 instances), routing
+and antennas clean, drop VDD 0.13% and VSS 0.07%. All eight own checks
+pass. ``signoff/pending`` is empty, and ``runs/signoff.csv`` holds the
+figures of this run and of the trial ECO.
+
+Known weaknesses:
+
+- Port skew at the slow corner is 0.466 ns of the 0.5 ns allowed (release
+  1.2: 0.344 ns). The worst port register, ``u_lane2.g_seed_stage[13].stage_q[6]``,
+  is late, in the tail that the balance step now leaves above its
+  97th-percentile window (:doc:`../runs/clock_balance_tail`). The ECO's first
+  round listed 122 registers on port paths 0.45 to 0.61 ns after the mean at
+  its own estimate with no clock net of their gate within 100 um, and moved
+  none of them (:doc:`../runs/release_1_3`).
+- Setup at the slow corner has 19 ps of margin (release 1.2: 36 ps), hold at
+  the fast corner 73 ps. The second ECO round spent 9 ps of setup on the
+  clock buffer that cleared the last clock pin over 0.20 ns.
+- The register arrival spread at the slow corner is 0.956 ns with the 5%
+  derate (own check ``clock_tree`` on the sign-off SPEF; release 1.2 0.641 ns), against the
+  0.35 ns aimed at in doc/plan.rst, Clock tree.
+- The ECO stage's third round stopped in ``repair_timing`` with RSZ-0074 on a
+  net whose global route reached 1 of its 4 pins after the second round's
+  incremental routing. The stage now ends its rounds there and keeps the best
+  earlier database; the cause in the incremental route was not mended.
+- Three clock buffers drive no load: ``clkbuf_2_2_0_clk_regs``, whose only
+  pin the tree step's stack feed moved, and ``clock_slew_2_110494`` and
+  ``clock_slew_2_910502``, whose registers the ECO moved to other clock nets.
+  They were found by reading the final DEF and draw clock power for nothing.
+- Most tight launch registers have their ``RESET_B`` on a shared tie cell that
+  already serves 8 pins, so a clone of them on a spare flop would break the
+  fanout limit; the change file has no command for a tie of its own. The ECO
+  stage's antenna repairs (layer change, spare diode) and its DRT-1231 retry
+  were not exercised, since the trial needed none (:doc:`../runs/eco_trial`).
+- The spare clock gates and flops carry no dont_touch (the tree builder
+  refuses a dont_touch register); the spare-cell report fails the views if
+  any spare was moved, resized or removed.
+- Utilization is 49.5% without the unused spares and 50.0% with them, 0.5
+  points inside the own check's window of 49% to 55%.
+- Insertion at the slow corner is 2.93 ns; the tree builder's levels were
+  kept, and reducing them was not attempted. The ECO's clock buffers stay
+  ``sg13g2_buf_8``.
+- The ECO moves a late register only onto a clock net of the same gate with
+  room within 100 um.
+
+Run times
+---------
+
+From a clean clone on 8 threads, with the trial ECO (4 threads, sign-off
+on 4 cores) and ``make power`` (3 jobs) running beside it in the clone that
+made the views: ``make signoff SIGNOFF_ARGS=--record`` 2 h 14 min in all,
+of which ``make gds`` 80 min 00 s (synthesis 49 s, floorplan 10 s,
+placement 5 min 45 s, clock tree 6 min 41 s, global route 14 min 34 s,
+detailed route 29 min 36 s, ECO 20 min 01 s in two rounds and the third
+stopped, GDS 2 min 24 s), ``make views`` 14 min 38 s, the sign-off on 8
+cores 30 min 20 s (DRC 30 min of it) and the own checks 9 min 01 s.
+
+Release 1.2
+-----------
+
+Release 1.2 (tag ``release-1.2``) is superseded by release 1.3, which keeps
+its RTL, testbench and outline; its notes follow as they were.
 
 Release 1.2 of ``tyne_mpa`` is the commit that records the release 1.2 run
 (:doc:`../runs/release_1_2`). The run started from a clean clone of commit
@@ -79,7 +338,7 @@ most 100.0 mW and at most 42,000 placed cells.
      - 112.6 ps
 
 Delivered
----------
+~~~~~~~~~
 
 Every view is built by ``make views`` (``flow/views.mk``) from the final
 database in ``build/views``. The LEF, the three Liberty files and the three
@@ -146,7 +405,7 @@ at idle, 25% and full load on the simulation netlist and the SPEF
 (:doc:`../runs/power_release_1_2`).
 
 Sign-off
---------
+~~~~~~~~
 
 The release sign-off (:doc:`../runs/release_1_2`) printed::
 
@@ -186,7 +445,7 @@ Known weaknesses:
   gate with room within 100 um.
 
 Run times
----------
+~~~~~~~~~
 
 From a clean clone on 8 threads, with a second clean clone (leaves-only
 sizing, :doc:`../runs/clock_tree_power`) running beside it until the GDS:

@@ -490,6 +490,51 @@ SRAMs in the core, from ``report_design_area``.
      - 0
      - power 100.056 mW, over the goal
      - :doc:`clock_tree_power`
+   * - place-14
+     - placement with 646 spares after scan stitching, shared tie cells, repaired and legal
+     - 0.014
+     - 0.00
+     - -0.427 / -0.203
+     - 12.6% of tiles (placer)
+     - not routed
+     - 990,121, 47%
+     - :doc:`release_1_3`
+   * - cts-13
+     - clock tree, balance buffers shared and hung from the 97th percentile, repaired
+     - 0.047
+     - 0.00
+     - 0.115 / 0.038
+     - not routed
+     - not routed
+     - 1,035,282, 49%
+     - :doc:`release_1_3`
+   * - grt-10
+     - global route, repaired, antennas
+     - -0.049
+     - -0.05
+     - 0.102 / 0.047
+     - 0
+     - not routed
+     - 1,048,249, 50%
+     - :doc:`release_1_3`
+   * - route-9
+     - detailed route, antennas, fill
+     - -0.051
+     - -0.05
+     - -0.084 / -0.032
+     - 0
+     - 0
+     - 1,048,315, 50% before fill
+     - :doc:`release_1_3`
+   * - eco-13
+     - ECO, two rounds (the second kept; the third stopped with RSZ-0074), GDS
+     - 0.019
+     - 0.00
+     - 0.160 / 0.073
+     - 0
+     - 0
+     - see :doc:`release_1_3`
+     - :doc:`release_1_3`
 
 From ``place-9`` on, the stage scripts scale the wire capacitance by corner
 (``flow/rc.tcl``), so these rows are not comparable with the ones above them.
@@ -551,6 +596,16 @@ synthesis to the routed database (``place-8`` to ``route-2``) took 72 min 49 s:
 synthesis 1 min 16 s, floorplan 18 s, placement 10 min 05 s, clock tree
 1 min 49 s, global route 7 min 48 s and detailed route with fill 51 min 33 s.
 
+``place-14`` to ``eco-13`` are the release 1.3 run, from a clean clone of
+commit ``3252a7e`` (:doc:`release_1_3`): 38 spare groups inserted after
+scan stitching and before tie sharing, and the clock tree's balance
+buffers shared between early groups and hung from the 97th percentile of
+the registers' arrivals. The build that made its committed views, a clean
+clone of ``7547249``, gave the same timing files and stage databases up to
+the ECO (the detailed route's database has the same hash in both logs). In
+``route-9`` the figures are the routed database's as the ECO's first round
+read them (extracted wires).
+
 The first build of release 1.3, with spare cells, ran from a clean clone of
 commit ``8b5884b`` (:doc:`spares_first`). Its placement repair ended at
 +0.014 ns, the tree stage at +0.074 ns after repair with 3,133 balance
@@ -562,11 +617,15 @@ Other records:
 
 - :doc:`spares_first` records the first build with spare cells and why its
   clock tree grew.
-- :doc:`eco_trial` records the trial of the metal-only ECO stage on that build.
+- :doc:`eco_trial` records the trial of the metal-only ECO stage on the
+  release 1.3 layout, and the first trial on that build.
 
 - :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs,
   :doc:`release_1_0` is the release 1.0 run and :doc:`release_1_1` the
   release 1.1 run, each from a clean clone.
+- :doc:`release_1_3` records the release 1.3 run, from a clean clone, and
+  :doc:`power_release_1_3` the power of its layout at idle, 25% and full load.
+- :doc:`clock_balance_tail` records the balance change of release 1.3.
 - :doc:`release_1_2` records the release 1.2 run, from a clean clone.
 - :doc:`power_release_1_2` gives the power of the release 1.2 run at idle, 25% and full
   load, at the typical and slow corners.
