@@ -103,3 +103,16 @@ slew 33 capacitance 0 clock_slew 1`` and its first round's ``setup_wns
 round one clock pin is still over the 0.20 ns clock-path limit. The later
 ECO rounds, the GDS, power and sign-off of this variant were stopped
 unfinished with the session.
+
+Release 1.3
+-----------
+
+The release 1.3 run (:doc:`release_1_3`, a clean clone of ``3252a7e`` on 8
+threads) repeated the tree stage of this variant exactly: 850 balance
+buffers, the same ``timing_cts.txt`` and ``timing_grt.txt``, and the same
+routed score. Its ECO's second round cleared the last clock pin (setup
++0.0193 ns, hold +0.0732 ns) and the third stopped with RSZ-0074, so the
+stage kept the second. The sign-off passed with 41,998 placed cells,
+95.29 mW and port skew 0.466 ns at the slow corner; the late port register
+was ``u_lane2.g_seed_stage[13].stage_q[6]``, 0.466 ns after the mean,
+within the 0.5 ns allowed.

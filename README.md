@@ -94,8 +94,9 @@ Known weaknesses, each with its record:
 
 - Port skew at the slow corner is 0.466 ns of the 0.5 ns allowed (release
   1.2: 0.344 ns). The worst port register, `u_lane2.g_seed_stage[13].stage_q[6]`,
-  is late, in the tail that the balance step now leaves above its
-  97th-percentile window (`runs/clock_balance_tail.rst`). The ECO's first
+  is late: 3.397 ns at sign-off, where the tree stage's 97th percentile of
+  the registers' arrivals, from which the balance window hangs, was 3.303 ns
+  (`runs/clock_balance_tail.rst`). The ECO's first
   round listed 122 registers on port paths 0.45 to 0.61 ns after the mean at
   its own estimate with no clock net of their gate within 100 um, and moved
   none of them (`runs/release_1_3.rst`).
