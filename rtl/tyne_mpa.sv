@@ -69,7 +69,10 @@ module tyne_mpa #(
     logic                 lane0_reset_n;
     logic                 lane1_reset_n;
     logic                 lane2_reset_n;
+    logic                 overlap_record_reset_n;
     logic                 overlap_reset_n;
+    logic [5:0]           tail_delay_q;
+    logic                 tail_reset_n;
     logic                 regs_reset_n;
 
     logic                 run;
@@ -174,6 +177,19 @@ module tyne_mpa #(
     // Each unit takes the synchronized reset through a register of its own,
     // so that no reset net has to cross the die within one cycle. The keep
     // attribute stops synthesis from merging these equal registers.
+    //
+    // The lanes and the overlap pipeline behind its record stage take a tail
+    // reset that asserts six edges after the others and releases with them.
+    // The stations, the former and the record stage stop new seeds at once,
+    // while a seed whose record has left (edge s+11 before the reset) goes on
+    // to its candidates at edge s+17, at most five edges after the others
+    // clear, and takes its cancel decision; the other instance has matched
+    // its record, so dropping it could lose the muon. The tail is idle when
+    // it clears.
+    always_ff @(posedge clk) tail_delay_q <= {tail_delay_q[4:0], reset_n};
+
+    assign tail_reset_n = reset_n | tail_delay_q[5];
+
     (* keep *)
     always_ff @(posedge clk) station1_reset_n <= reset_n;
     (* keep *)
@@ -183,13 +199,15 @@ module tyne_mpa #(
     (* keep *)
     always_ff @(posedge clk) former_reset_n <= reset_n;
     (* keep *)
-    always_ff @(posedge clk) lane0_reset_n <= reset_n;
+    always_ff @(posedge clk) lane0_reset_n <= tail_reset_n;
     (* keep *)
-    always_ff @(posedge clk) lane1_reset_n <= reset_n;
+    always_ff @(posedge clk) lane1_reset_n <= tail_reset_n;
     (* keep *)
-    always_ff @(posedge clk) lane2_reset_n <= reset_n;
+    always_ff @(posedge clk) lane2_reset_n <= tail_reset_n;
     (* keep *)
-    always_ff @(posedge clk) overlap_reset_n <= reset_n;
+    always_ff @(posedge clk) overlap_record_reset_n <= reset_n;
+    (* keep *)
+    always_ff @(posedge clk) overlap_reset_n <= tail_reset_n;
     (* keep *)
     always_ff @(posedge clk) regs_reset_n <= reset_n;
 
@@ -408,6 +426,7 @@ module tyne_mpa #(
     // Ghost cancellation
     tyne_overlap u_overlap (
         .clk                    (clk),
+        .record_reset_n         (overlap_record_reset_n),
         .reset_n                (overlap_reset_n),
         .scan_en                (scan_en),
         .sector                 (sector),

@@ -5,8 +5,19 @@
 // consecutive records from the other instance (the other's seeds of four
 // cycles before to four cycles after). In the instance whose sector bit is 1,
 // a seed with a matching record is cancelled as it leaves the pipeline.
+//
+// The seed takes CTRL.sector and OVERLAP with its record at edge s+11 and
+// carries them through the pending pipeline, so that every comparison of one
+// seed uses one value of each register, and a seed that finishes through a
+// reset keeps the values of before it.
+//
+// Two resets: record_reset_n clears the record stage with the triplet
+// former, so no record leaves once the former is cleared; reset_n clears the
+// rest six edges later, after the seeds whose record has been sent have taken
+// their cancel decision (tyne_mpa, Reset distribution).
 module tyne_overlap (
     input  logic        clk,
+    input  logic        record_reset_n,
     input  logic        reset_n,
     input  logic        scan_en,
     input  logic        sector,
@@ -35,10 +46,18 @@ module tyne_overlap (
         logic [1:0]  lanes_minus_one;
     } record_t;
 
+    // Register values that a seed takes with its record
+    typedef struct packed {
+        logic        sector;
+        logic [15:0] tolerance;
+        logic [1:0]  min_lanes;
+    } setting_t;
+
     typedef struct packed {
         logic [3:0]  crossing;
         logic        ring;
         logic [15:0] x2;
+        setting_t    setting;
         logic        matched;
     } pending_t;
 
@@ -65,12 +84,14 @@ module tyne_overlap (
     //
     // The data register is cleared along with the valid, so the pins read 0
     // in every cycle without a record.
-    logic    out_valid_q;
-    record_t out_q;
-    logic    out_clk;
+    logic     out_valid_q;
+    record_t  out_q;
+    logic     out_clk;
+    setting_t setting_q;
+    logic     setting_clk;
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!record_reset_n) begin
             out_valid_q <= 1'b0;
         end else begin
             out_valid_q <= record_valid;
@@ -79,18 +100,30 @@ module tyne_overlap (
 
     tyne_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (~reset_n | record_valid | out_valid_q),
+        .enable      (~record_reset_n | record_valid | out_valid_q),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-        if (!reset_n || !record_valid) begin
+        if (!record_reset_n || !record_valid) begin
             out_q <= '0;
         end else begin
             out_q <= '{crossing: record_crossing, ring: record_ring, x2: record_x2,
                        lanes_minus_one: record_lanes_minus_one};
         end
+    end
+
+    // The seed's register values, taken at the same edge as its record
+    tyne_clock_gate u_setting_gate (
+        .clk         (clk),
+        .enable      (record_valid),
+        .test_enable (scan_en),
+        .gated_clk   (setting_clk)
+    );
+
+    always_ff @(posedge setting_clk) begin
+        setting_q <= '{sector: sector, tolerance: tolerance, min_lanes: min_lanes};
     end
 
     assign ovl_out_valid = out_valid_q;
@@ -156,7 +189,8 @@ module tyne_overlap (
     logic [15:11]  stage_match;
 
     assign stage_valid[11]  = out_valid_q;
-    assign stage_record[11] = '{crossing: out_q.crossing, ring: out_q.ring, x2: out_q.x2, matched: 1'b0};
+    assign stage_record[11] = '{crossing: out_q.crossing, ring: out_q.ring, x2: out_q.x2,
+                                setting: setting_q, matched: 1'b0};
 
     for (genvar n = 12; n <= 15; n++) begin : g_stage_view
         assign stage_valid[n]  = pending_valid_q[n];
@@ -179,13 +213,15 @@ module tyne_overlap (
                               | is_match(shift_valid[n] & stage_valid[11],
                                         shift_data[n] & {23{stage_valid[11]}},
                                         stage_record[11].crossing, stage_record[11].ring,
-                                        stage_record[11].x2, tolerance, min_lanes);
+                                        stage_record[11].x2, stage_record[11].setting.tolerance,
+                                        stage_record[11].setting.min_lanes);
         end
         for (int n = 12; n <= 15; n++) begin
             stage_match[n] = stage_record[n].matched
                              | is_match(in_valid_q & stage_valid[n], in_q & {23{stage_valid[n]}},
                                        stage_record[n].crossing, stage_record[n].ring,
-                                       stage_record[n].x2, tolerance, min_lanes);
+                                       stage_record[n].x2, stage_record[n].setting.tolerance,
+                                       stage_record[n].setting.min_lanes);
         end
     end
 
@@ -210,8 +246,9 @@ module tyne_overlap (
     // Last comparison, bounds prepared at edge s+16
     //
     // cancel fans out to every candidate register of the three lanes, so the
-    // window bounds, the sector bit and the earlier matches are registered a
-    // cycle ahead and only two magnitude comparisons remain in cycle s+16.
+    // window bounds, the seed's sector bit and the earlier matches are
+    // registered a cycle ahead and only two magnitude comparisons remain in
+    // cycle s+16.
     logic signed [17:0] bound_low_q;
     logic signed [17:0] bound_high_q;
     logic               armed_q;
@@ -223,8 +260,8 @@ module tyne_overlap (
             armed_q   <= 1'b0;
             decided_q <= 1'b0;
         end else begin
-            armed_q   <= sector & stage_valid[15];
-            decided_q <= sector & stage_valid[15] & stage_match[15];
+            armed_q   <= stage_record[15].setting.sector & stage_valid[15];
+            decided_q <= stage_record[15].setting.sector & stage_valid[15] & stage_match[15];
         end
     end
 
@@ -236,8 +273,8 @@ module tyne_overlap (
     );
 
     always_ff @(posedge bound_clk) begin
-        bound_low_q  <= 18'($signed(stage_record[15].x2)) - $signed({2'b00, tolerance});
-        bound_high_q <= 18'($signed(stage_record[15].x2)) + $signed({2'b00, tolerance});
+        bound_low_q  <= 18'($signed(stage_record[15].x2)) - $signed({2'b00, stage_record[15].setting.tolerance});
+        bound_high_q <= 18'($signed(stage_record[15].x2)) + $signed({2'b00, stage_record[15].setting.tolerance});
     end
 
     // Cancel decision in cycle s+16
@@ -252,7 +289,7 @@ module tyne_overlap (
     assign last_match  = in_valid_q && last_remote.crossing == pending_q[16].crossing
                          && last_remote.ring == pending_q[16].ring
                          && last_x2 >= bound_low_q && last_x2 <= bound_high_q
-                         && last_lanes >= {1'b0, min_lanes};
+                         && last_lanes >= {1'b0, pending_q[16].setting.min_lanes};
     assign cancel      = decided_q | (armed_q & last_match);
 
     logic cancel_event_q;
