@@ -60,7 +60,7 @@ images: $(ROOT_DIR)/runs/placed.png $(ROOT_DIR)/runs/routed.png
 # Synthesis
 # ORFS reads the RTL with slang and maps it; size.tcl then derives the outline
 # from the mapped area.
-$(STAGE_DIR)/synth.odb: $(RTL_FILES) $(SDC) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/size.tcl
+$(STAGE_DIR)/synth.odb: $(RTL_FILES) $(SDC) $(FLOW_MK_DIR)/config.mk $(FLOW_MK_DIR)/size.tcl $(FLOW_MK_DIR)/plan.tcl
 	@test -n "$(strip $(RTL_FILES))" || { echo "No RTL found in rtl/ or design.json"; exit 1; }
 	mkdir -p $(STAGE_DIR)
 	$(STAMP) $(STAGE_DIR)/synth.start

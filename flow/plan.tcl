@@ -8,6 +8,13 @@ set plan(aspect) 1.5
 set plan(margin_x) 20.16
 set plan(margin_y) 18.90
 
+# Outline frozen at the RTL freeze (doc/plan.rst, RTL freeze): a core of 312
+# rows of 3.78 um and 3720 sites of 0.48 um. flow/size.tcl keeps it while the
+# placed cells with the repair allowance fill it to at most the utilization
+# plus its tolerance, and prints the outline that it would derive.
+set plan(frozen_rows) 312
+set plan(frozen_sites) 3720
+
 # Keep-outs around the SRAMs
 # Signals cross an SRAM only on Metal5, so every edge without pins that faces the
 # core keeps a 40 um channel free of cells for the vertical layers.

@@ -75,6 +75,23 @@ set h [expr {$rows * $row_height}]
 set w [expr {$a * ($h + 2.0 * $my) - 2.0 * $mx}]
 set sites [expr {int(ceil($w / $site_width))}]
 set w [expr {$sites * $site_width}]
+set derived_rows $rows
+set derived_sites $sites
+set derived_w $w
+set derived_h $h
+
+# The frozen outline replaces the derived one
+set fill [expr {($placed_area + $macro_area) / ($w * $h)}]
+if {[info exists plan(frozen_rows)]} {
+  set rows $plan(frozen_rows)
+  set sites $plan(frozen_sites)
+  set h [expr {$rows * $row_height}]
+  set w [expr {$sites * $site_width}]
+  set fill [expr {($placed_area + $macro_area) / ($w * $h)}]
+  if {$fill > $plan(utilization) + $plan(utilization_tolerance)} {
+    error [format "the frozen core of %.2f x %.2f um would be %.1f%% full" $w $h [expr {100.0 * $fill}]]
+  }
+}
 set die_w [expr {$w + 2.0 * $mx}]
 set die_h [expr {$h + 2.0 * $my}]
 
@@ -99,7 +116,10 @@ puts [format "  repair growth, %3.0f%%            %10.0f um2" [expr {100 * $plan
 puts [format "  standard cells, placed         %10.0f um2" $placed_area]
 puts [format "  SRAMs                          %10.0f um2" $macro_area]
 puts [format "  core at %2.0f%% utilization       %10.0f um2" [expr {100 * $plan(utilization)}] $core_area]
-puts [format "  core                           %8.2f x %.2f um (%d rows)" $w $h $rows]
+puts [format "  core derived                   %8.2f x %.2f um (%d rows)" $derived_w $derived_h $derived_rows]
+puts [format "  core                           %8.2f x %.2f um (%d rows)%s" $w $h $rows \
+  [expr {[info exists plan(frozen_rows)] ? ", frozen" : ""}]]
+puts [format "  placed with allowance, filling %8.1f%% of the core" [expr {100.0 * $fill}]]
 puts [format "  die                            %8.2f x %.2f um (aspect %.3f)" $die_w $die_h [expr {$die_w / $die_h}]]
 puts [format "  band height                    %8.2f um" $band]
 puts [format "  centre column                  %8.2f um" $centre]
