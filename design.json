@@ -61,7 +61,9 @@
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=former +seed=1",
       "+test=overlap +seed=1",
-      "+test=arith +seed=1"
+      "+test=arith +seed=1",
+      "+test=overlap_window +seed=1",
+      "+test=reset_drain +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -280,17 +280,24 @@ class Case:
                 self.transfers += 1
 
             # rst_n at the pins: the core's units see a change at the edge
-            # that core_reset_edges gives. After a fall the model drops its
-            # state at the next edge and ignores the pins until the units
+            # that core_reset_edges gives. After a fall the model resets at
+            # the next edge, where the seeds whose record has left go on to
+            # their candidates, and ignores the station pins until the units
             # see the rise; it then takes the pins of the cycle that this
-            # edge begins. In functional use the outputs may also clear
-            # earlier, from the second edge after the fall. With test_mode at
-            # 1 the pin reaches the units' registers directly, and every
-            # cycle is judged exactly.
+            # edge begins. The ovl_in pins are taken throughout, since a
+            # finishing seed matches the records of its window and no other
+            # seed's window reaches into the reset. In functional use the
+            # outputs may also clear earlier, from the second edge after the
+            # fall, which drops the seeds whose record would have left in
+            # those cycles: their records and their candidates, six cycles
+            # later, may be 0. With test_mode at 1 the pin reaches the units'
+            # registers directly, and every cycle is judged exactly.
             delay = model.core_reset_edges(self.test_mode)
             if cycle.rst_n == 0 and previous_rst == 1:
                 if not self.test_mode:
                     reset_flags.update(range(index, index + delay + 1))
+                    drain = model.CANDIDATE_DELAY - model.RECORD_DELAY
+                    reset_flags.update(range(index + drain, index + drain + delay + 1))
                 reset_at = index + delay + 1
             if cycle.rst_n == 1 and previous_rst == 0:
                 release_at = index + delay
@@ -304,7 +311,7 @@ class Case:
                 release_at = None
 
             clusters = (None, None, None) if in_reset else tuple(cycle.clusters)
-            ovl = None if in_reset else cycle.ovl
+            ovl = cycle.ovl
             idle.append({core.idle for core in models})
             outputs = [core.step(clusters, ovl) for core in models]
             expected = outputs[0]
@@ -1306,8 +1313,8 @@ def capture_reset_segment(case, pins, fall):
     """Runs a segment in capture mode whose rst_n falls in cycle fall. A copy
     of the case runs it with the functional timing first, and the outputs
     must tell the two apart: in each cycle from the bypass's clear to the
-    synchronizer's, the capture-mode stream expects 0 and the functional one
-    a candidate or a record."""
+    synchronizer's, the capture-mode stream expects no record and the
+    functional one a record."""
     assert case.test_mode == 1
     functional = copy.deepcopy(case)
     functional.test_mode = 0
@@ -1319,7 +1326,7 @@ def capture_reset_segment(case, pins, fall):
     for at in between:
         capture = expected_outputs(case.stream[first + at])
         synchronized = expected_outputs(functional.stream[first + at])
-        assert capture == (0, 0) and any(synchronized), \
+        assert capture[1] == 0 and synchronized[1] != 0, \
             f"{case.name}: cycle {at} of the capture-mode segment does not show the bypass"
 
 
@@ -1438,10 +1445,11 @@ def run_resets():
 
     # With test_mode at 1 and scan_en at 0 the reset pins act on their
     # domains without the synchronizers (plan, Clocks, resets and modes).
-    # rst_n reaches each core unit's own reset register, so the outputs
-    # clear at the second clk edge after the fall instead of the fourth; the
-    # segment is judged in every cycle, and the release, which clears
-    # CTRL.run, leaves nothing to see at these pins. cfg_rst_n reaches the
+    # rst_n reaches each core unit's own reset register, so the record
+    # output clears at the second clk edge after the fall instead of the
+    # fourth, and the seeds whose record would have left in between are
+    # dropped; the segment is judged in every cycle, and the release, which
+    # clears CTRL.run, leaves nothing to see at these pins. cfg_rst_n reaches the
     # front end's registers, so cfg_ack and cfg_rdata clear at the first
     # cfg_clk edge instead of the third.
     case.note("capture mode: the reset pins act without the synchronizers' delay")
@@ -1466,6 +1474,98 @@ def run_resets():
         case.read(register)
     case.set_test_mode(0)
     case.save("resets of each domain, alone and together")
+
+
+def lone_muon(pins, seed_at, ring, strip, tag, charges_of=(10, 100, 10)):
+    """One seed with one pairing: station-1 and station-3 clusters two cycles
+    ahead of it, all with the same fields."""
+    item = Cluster(ring, strip, *charges_of, tag)
+    pins.put(seed_at - 2, 0, item)
+    pins.put(seed_at - 2, 2, item)
+    pins.put(seed_at, 1, item)
+    return item
+
+
+def seed_x2(case, item):
+    fraction = model.centroid(item.qminus, item.qzero, item.qplus)
+    return model.space_point(item.strip, fraction, case.core.offset[1][128 * item.ring + item.strip])
+
+
+def run_overlap_window():
+    """OVERLAP written while running, its request swept over a seed's life
+    (interface, Window of a register write while running): each record
+    before the seed's cancel decision matches it under one value only, so a
+    comparison that takes one value for one record and the other for the
+    next, or bounds and min_lanes from different values, shows."""
+    case = Case("overlap_window", 111)
+    rng = case.random
+    case.reset(RESET_BOTH)
+    case.start_loads()
+    case.plan_srams(small_offsets(rng), random_luts(rng))
+    weights = [(HALF << 16) | HALF] * 4
+    road = 0xFFFFFFFF
+    at = 12
+    tag = 5
+    # (old, new, records): a record is (cycle after the seed, x2 step, lanes)
+    plans = (
+        ("a ghost kept: each record matches under one value",
+         0x00000000, 0x0003FFFF, ((7, 100, 3), (15, 0, 1))),
+        ("a muon lost: neither value matches the record",
+         0x00030064, 0x00000000, ((15, 50, 1),)),
+    )
+    for title, old, new, records in plans:
+        case.note(f"{title}: OVERLAP {old:08x} to {new:08x} while running, request from 6 cycles "
+                  "before the seed to 24 after it")
+        for offset in range(-6, 25):
+            case.configure(weights, road, old, sector=1)
+            pins = Pins(at + 30)
+            item = lone_muon(pins, at, 1, 50, tag)
+            x2 = seed_x2(case, item)
+            for after, step, lanes in records:
+                pins.cycles[at + after].ovl = model.pack_record(tag, 1, x2 + step, lanes)
+            case.segment(pins.cycles, window=(KIND_SEED_REGISTER, model.OVERLAP, new, at + offset))
+            case.write(model.CANCELS, 0)
+    case.stop()
+    case.save("OVERLAP written while running around one seed")
+
+
+def run_reset_drain():
+    """A core reset falling after a seed's record has left (plan, Ghost
+    cancellation; interface, Ordering at shared resources): the seed must
+    deliver its candidates, or be cancelled with its own sector bit and
+    OVERLAP value, since the other instance has matched its record. Resets
+    falling before the record test that no record and no candidate of the
+    seed appear. The candidates of a seed whose record left before the
+    fall's cycle are judged without the reset allowance."""
+    case = Case("reset_drain", 112)
+    rng = case.random
+    case.reset(RESET_BOTH)
+    case.start_loads()
+    case.plan_srams(small_offsets(rng), random_luts(rng))
+    weights = weights_near_half(rng)
+    road = 0x30303030
+    overlap = (1 << 16) | 120
+    at = 12
+    tag = 5
+    # Records from the other instance: none, one at the pins before the fall
+    # (cycle s + 9) and one during it (s + 14), each matching the seed
+    variants = {0: (None, 14), 1: (None, 9, 14)}
+    for sector, records in variants.items():
+        for record in records:
+            case.note(f"sector {sector}, "
+                      + ("no record" if record is None else f"a matching record at cycle s + {record}")
+                      + ", rst_n falling from 4 cycles to 18 cycles after the seed")
+            for fall in range(at + 4, at + 19):
+                case.configure(weights, road, overlap, sector=sector)
+                pins = Pins(at + 70)
+                item = lone_muon(pins, at, 0, 60, tag)
+                if record is not None:
+                    x2 = seed_x2(case, item) + rng.randint(-100, 100)
+                    pins.cycles[at + record].ovl = model.pack_record(tag, 0, x2, rng.randint(1, 3))
+                pins.reset(fall, 40, phase=rng.randrange(8))
+                case.segment(pins.cycles)
+                case.read(model.CANCELS)
+    case.save("core resets after a seed's record has left")
 
 
 README = """The .script and .stream files here are {origin}; run it to rewrite them.
@@ -1523,6 +1623,8 @@ def main():
     run_former()
     run_overlap()
     run_arith()
+    run_overlap_window()
+    run_reset_drain()
     (CASES / "README").write_text(README.format(origin=ORIGIN))
 
 

@@ -163,3 +163,95 @@ def test_record_fields():
             records.append((cycle, model.unpack_record(out.ovl_data)))
     x2 = model.space_point(STRIP, model.centroid(110, 500, 130), 0)
     assert records == [(21, {"crossing": TAG, "ring": RING, "x2": x2, "lanes": 1})]
+
+
+# Core resets and the overlap exchange (plan, Ghost cancellation)
+
+def joined_with_reset(first, second, traffic_first, traffic_second, reset_cycle, which, cycles=90):
+    """As joined, with a core reset of the instances in which (0 first, 1
+    second) at the edge that begins reset_cycle."""
+    kept = [0, 0]
+    for cycle in range(cycles):
+        outputs = []
+        for side, (core, traffic) in enumerate(((first, traffic_first), (second, traffic_second))):
+            if cycle == reset_cycle and side in which:
+                core.reset()
+            pins = traffic.get(cycle, {})
+            outputs.append(core.step(tuple(pins.get(station) for station in range(3))))
+        first.receive(outputs[1].ovl_data if outputs[1].ovl_valid else None)
+        second.receive(outputs[0].ovl_data if outputs[0].ovl_valid else None)
+        for side, out in enumerate(outputs):
+            kept[side] += bin(out.cand_valid).count("1")
+    return kept
+
+
+@pytest.mark.parametrize("which", [(0,), (1,), (0, 1)])
+@pytest.mark.parametrize("spread", [-4, 0, 3])
+def test_reset_keeps_one_muon(which, spread):
+    """Whichever instance is reset, in whatever cycle, a muon seen by both
+    reaches the sorter once, unless the reset drops both seeds before their
+    records leave. The sector-1 instance is first."""
+    starts = (20, 20 + spread)
+    for reset_cycle in range(15, 45):
+        first, second = configured(1), configured(0)
+        kept = joined_with_reset(first, second, muon(starts[0]), muon(starts[1]), reset_cycle, which)
+        dropped = [side in which and reset_cycle <= starts[side] + model.RECORD_DELAY for side in range(2)]
+        assert sum(kept) == (0 if all(dropped) else 1), (reset_cycle, kept)
+        if 0 in which:
+            assert first.counter[model.CANCELS] == 0
+
+
+def test_reset_after_record_delivers():
+    """A seed whose record left before the reset edge delivers its
+    candidates in cycle s + 17; one whose record would leave in the reset
+    cycle is dropped with its record."""
+    for reset_cycle, expected in ((10 + model.RECORD_DELAY + 1, 1), (10 + model.RECORD_DELAY, 0)):
+        core = configured(0)
+        traffic = muon(10)
+        seen = []
+        for cycle in range(40):
+            if cycle == reset_cycle:
+                core.reset()
+            pins = traffic.get(cycle, {})
+            out = core.step(tuple(pins.get(station) for station in range(3)))
+            if out.cand_valid:
+                seen.append(cycle)
+        assert seen == ([10 + model.CANDIDATE_DELAY] if expected else [])
+
+
+def test_seed_keeps_its_overlap_value():
+    """A seed matches with the OVERLAP value that it took, whatever is
+    written while it is in flight."""
+    core = configured(1)
+    traffic = muon(10)
+    x2 = model.space_point(STRIP, model.centroid(110, 500, 130), 0)
+    kept = 0
+    for cycle in range(40):
+        if cycle == 12:
+            core.access(True, model.OVERLAP, 0x3FFFF)
+        pins = traffic.get(cycle, {})
+        out = core.step(tuple(pins.get(station) for station in range(3)))
+        if cycle == 10 + model.MATCH_LAST:
+            core.receive(model.pack_record(TAG, RING, x2 + 1000, 3))
+        kept += bin(out.cand_valid).count("1")
+    assert kept == 1
+
+
+@pytest.mark.parametrize("kind, busy", [("point", model.POINT_BUSY), ("unpaired", model.UNPAIRED_BUSY),
+                                        ("paired", model.PAIRED_BUSY)])
+def test_status_idle_spans(kind, busy):
+    """STATUS.idle (interface, Register map): a station-1 point counts until
+    its slot holds it (cycle 7), a seed without a pairing until its
+    evaluation (cycle 10), one with a pairing until its candidates leave
+    (cycle 17); the point kept in its slot does not count."""
+    core = configured(0)
+    traffic = muon(10) if kind == "paired" else {10: {0 if kind == "point" else 1: Cluster(RING, STRIP, 110, 500, 130, TAG)}}
+    busy_cycles = []
+    for cycle in range(40):
+        if not core.idle:
+            busy_cycles.append(cycle)
+        pins = traffic.get(cycle, {})
+        core.step(tuple(pins.get(station) for station in range(3)))
+    first = 9 if kind == "paired" else 10
+    assert busy_cycles == list(range(first + 1, 10 + busy + 1))
+    assert (model.POINT_BUSY, model.UNPAIRED_BUSY, model.PAIRED_BUSY) == (7, 10, 17)

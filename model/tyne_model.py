@@ -18,6 +18,13 @@ RECORD_DELAY = 11
 CANDIDATE_DELAY = 17
 MATCH_FIRST = 7
 MATCH_LAST = 15
+# STATUS.idle (interface, Register map): the last cycle after its pins cycle
+# in which a taken item counts as in flight. A station-1 or station-3 point
+# until its slot holds it, a seed without a pairing until its evaluation, one
+# with a pairing until its candidates leave.
+POINT_BUSY = 7
+UNPAIRED_BUSY = 10
+PAIRED_BUSY = CANDIDATE_DELAY
 COUNTER_MAX = 0xFFFF
 
 # Resets (plan, Clocks, resets and modes): a reset pin passes the two flops of
@@ -167,8 +174,11 @@ class Seed:
     weight: int
     road: int
     overlap: int
+    sector: int
     pairings: list = field(default_factory=list)
     cancelled: bool = False
+    # Finishing through a core reset: its record left before the reset
+    drained: bool = False
 
 
 @dataclass
@@ -192,6 +202,16 @@ class Core:
         self.reset()
 
     def reset(self):
+        """Core reset, at the edge at which the core's registers clear. A seed
+        whose record left in an earlier cycle finishes through the reset with
+        the register values that it took (plan, Ghost cancellation), and the
+        records at the pins stay for its matching; the other seeds are
+        dropped. The counters are held in reset while it finishes, so its
+        cancellation is not counted."""
+        finishing = {cycle: seed for cycle, seed in getattr(self, "seeds", {}).items()
+                     if cycle + RECORD_DELAY < self.cycle}
+        for seed in finishing.values():
+            seed.drained = True
         self.run = 0
         self.sector = 0
         self.weight = [0] * 4
@@ -200,15 +220,17 @@ class Core:
         self.counter = {address: 0 for address in COUNTERS}
         self.refused = 0
         self.slots = [[Slot() for _ in range(SLOTS)] for _ in range(2)]
-        self.seeds = {}
-        self.records = {}
-        self.last_taken = -(1 << 30)
+        self.seeds = finishing
+        self.records = getattr(self, "records", {})
+        self.busy_until = max([seed.cycle + PAIRED_BUSY for seed in finishing.values()], default=-(1 << 30))
 
     # Register port
 
     @property
     def idle(self):
-        return self.cycle > self.last_taken + CANDIDATE_DELAY
+        """STATUS.idle as the pipeline gives it in the cycle of the next step:
+        no point, seed, own record or candidate in flight."""
+        return self.cycle > self.busy_until
 
     def _count(self, address):
         self.counter[address] = min(self.counter[address] + 1, COUNTER_MAX)
@@ -354,11 +376,12 @@ class Core:
             for station, cluster in enumerate(clusters):
                 if cluster is None:
                     continue
-                self.last_taken = cycle
+                self.busy_until = max(self.busy_until, cycle + (UNPAIRED_BUSY if station == 1 else POINT_BUSY))
                 x = self._point(station, cluster)
                 if station == 1:
                     region = cluster.region
-                    self.seeds[cycle] = Seed(cycle, cluster, x, self.weight[region], self.road, self.overlap)
+                    self.seeds[cycle] = Seed(cycle, cluster, x, self.weight[region], self.road, self.overlap,
+                                             self.sector)
                 else:
                     self._file(station // 2, cluster, x, cycle)
 
@@ -368,6 +391,8 @@ class Core:
             self._evaluate(seed, cycle)
             if not seed.pairings:
                 del self.seeds[seed.cycle]
+            else:
+                self.busy_until = max(self.busy_until, seed.cycle + PAIRED_BUSY)
 
         # Overlap record
         seed = self.seeds.get(cycle - RECORD_DELAY)
@@ -378,9 +403,10 @@ class Core:
         # Ghost cancellation and candidates
         seed = self.seeds.pop(cycle - CANDIDATE_DELAY, None)
         if seed:
-            if self.sector and self._matched(seed):
+            if seed.sector and self._matched(seed):
                 seed.cancelled = True
-                self._count(CANCELS)
+                if not seed.drained:
+                    self._count(CANCELS)
             self._candidates(seed, outputs)
 
         # Oldest record that a pending seed can still match
