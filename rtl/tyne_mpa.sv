@@ -71,7 +71,8 @@ module tyne_mpa #(
     logic                 lane2_reset_n;
     logic                 overlap_record_reset_n;
     logic                 overlap_reset_n;
-    logic [5:0]           tail_delay_q;
+    logic [15:0]          reset_history_q;
+    logic                 tail_drain;
     logic                 tail_reset_n;
     logic                 regs_reset_n;
 
@@ -186,9 +187,37 @@ module tyne_mpa #(
     // clear, and takes its cancel decision; the other instance has matched
     // its record, so dropping it could lose the muon. The tail is idle when
     // it clears.
-    always_ff @(posedge clk) tail_delay_q <= {tail_delay_q[4:0], reset_n};
+    //
+    // A seed's record leaves at least eleven cycles after the core leaves
+    // reset, so the tail is held out of reset only in the six cycles after a
+    // fall of reset_n that follows at least eleven cycles out of reset, as the
+    // history of reset_n shows. A reset from power-up clears the tail with the
+    // other units unless the history flops start as such a pattern, so the
+    // state that the pipeline starts in does not reach the candidate outputs.
+    localparam int DRAIN_CYCLES = 6;
+    localparam int UP_CYCLES    = 11;
 
-    assign tail_reset_n = reset_n | tail_delay_q[5];
+    // Bit j holds reset_n of j + 1 cycles before
+    always_ff @(posedge clk) reset_history_q <= {reset_history_q[14:0], reset_n};
+
+    always_comb begin
+        tail_drain = 1'b0;
+        for (int k = 0; k < DRAIN_CYCLES; k++) begin
+            logic fallen;
+            logic was_up;
+            fallen = 1'b1;
+            was_up = 1'b1;
+            for (int j = 0; j < k; j++) begin
+                fallen = fallen & ~reset_history_q[j];
+            end
+            for (int j = k; j < k + UP_CYCLES; j++) begin
+                was_up = was_up & reset_history_q[j];
+            end
+            tail_drain = tail_drain | (fallen & was_up);
+        end
+    end
+
+    assign tail_reset_n = reset_n | tail_drain;
 
     (* keep *)
     always_ff @(posedge clk) station1_reset_n <= reset_n;

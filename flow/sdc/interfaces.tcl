@@ -35,12 +35,13 @@ if {$tyne_mode eq "func"} {
   set_input_delay {*}$outside_cfg -min 0.0 [get_ports cfg_rst_n]
 } elseif {$tyne_mode eq "flow"} {
   # The flow times what some sign-off mode times. rst_n is asynchronous in
-  # functional mode and held high in both test modes, so it starts no path
-  # through the test bypass (the core reset net reset_n). cfg_rst_n is a clocked
-  # input through its bypass in shift and capture, and asynchronous into its
-  # synchronizer in functional mode (crossings.tcl).
+  # functional mode, where only its synchronizer's first flop samples it, and
+  # held high in both test modes, so it starts no timed path, through the
+  # test bypass or otherwise. cfg_rst_n is a clocked input through its bypass
+  # in shift and capture, and asynchronous into its synchronizer in
+  # functional mode (crossings.tcl).
   set_input_delay {*}$outside 0.0 [get_ports rst_n]
-  set_false_path -from [get_ports rst_n] -through [get_pins -of_objects [get_nets reset_n] -filter "direction==output"]
+  set_false_path -from [get_ports rst_n]
   set_input_delay {*}$outside_cfg -max 10.0 [get_ports cfg_rst_n]
   set_input_delay {*}$outside_cfg -min 0.0 [get_ports cfg_rst_n]
 } else {
