@@ -35,13 +35,15 @@ if {$tyne_mode eq "func"} {
   set_input_delay {*}$outside_cfg -min 0.0 [get_ports cfg_rst_n]
 } elseif {$tyne_mode eq "flow"} {
   # The flow times what some sign-off mode times. rst_n is asynchronous in
-  # functional mode, where only its synchronizer's first flop samples it, and
-  # held high in both test modes, so it starts no timed path, through the
-  # test bypass or otherwise. cfg_rst_n is a clocked input through its bypass
-  # in shift and capture, and asynchronous into its synchronizer in
-  # functional mode (crossings.tcl).
+  # functional mode and held high in both test modes, so it starts no path
+  # through the test bypass, the multiplexer that the synchronizer's second
+  # flop drives (its output is the core reset net, which synthesis may
+  # rename). cfg_rst_n is a clocked input through its bypass in shift and
+  # capture, and asynchronous into its synchronizer in functional mode
+  # (crossings.tcl).
   set_input_delay {*}$outside 0.0 [get_ports rst_n]
-  set_false_path -from [get_ports rst_n]
+  set bypass_loads [get_pins -of_objects [get_nets -of_objects [get_pins {u_core_reset.stage2_q*/Q}]] -filter "direction==input"]
+  set_false_path -from [get_ports rst_n] -through [get_pins -of_objects [get_cells -of_objects $bypass_loads] -filter "direction==output"]
   set_input_delay {*}$outside_cfg -max 10.0 [get_ports cfg_rst_n]
   set_input_delay {*}$outside_cfg -min 0.0 [get_ports cfg_rst_n]
 } else {
