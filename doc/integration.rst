@@ -124,7 +124,8 @@ Clocks
 Both instances run on the same ``clk`` (7.27 ns). ``cfg_clk`` (25 ns) is
 asynchronous to it and may be shared between the instances. Both clocks
 must run while either reset is asserted, because both resets are
-synchronized on assertion as well as on release.
+synchronized on assertion as well as on release. Outside reset either clock
+may stop while no register transfer is open, and the block keeps its state.
 
 Every port budget of the block counts from the mean arrival of its clock at
 the block's registers, which lies one insertion delay after the clock pin.
@@ -164,7 +165,12 @@ clocks running, the resets must stay low for at least:
 The two resets need no order. The register-port front end is held in reset
 while either domain is, and leaves it only after both are released
 (:doc:`plan`, Clocks, resets and modes). An instance in reset sends no
-overlap records, and its twin then cancels nothing, so we drive ``rst_n``
+overlap records, and its twin then cancels nothing. A seed whose record has
+left finishes through a reset of its own instance, delivering its
+candidates or taking its cancel decision, so a reset of either instance, or
+of both, neither loses nor doubles a muon whose two seeds both sent their
+records. The candidate outputs of an instance in reset therefore clear only
+at the tenth or eleventh ``clk`` edge after ``rst_n`` falls. Drive ``rst_n``
 of both instances from one net and release them in the same cycle. A start
 from power-up runs as follows:
 
@@ -270,7 +276,9 @@ pins are on the south edge. Chains 0 to 7 shift on ``clk`` and chain 8 on
 ``cfg_clk``, so no chain mixes clocks. The chains are stitched by location
 after placement, so their lengths change with the layout and are in the
 table. ``test_mode`` is 1 for the whole of a test and bypasses the reset
-synchronizers, so the resets act straight from their pins.
+synchronizers, so the resets act straight from their pins. Scan shift and
+capture overwrite SRAM words, so the SRAMs are loaded again after a test
+(start-up, step 3).
 
 .. list-table::
    :header-rows: 1

@@ -178,7 +178,8 @@ A transfer is a four-phase handshake on ``cfg_clk``.
 The number of cycles between the phases depends on the two clocks and is
 not fixed. With both clocks at their nominal periods ``cfg_ack`` rises four
 to nine ``cfg_clk`` cycles after ``cfg_req`` (the most for an SRAM access),
-and falls one to two cycles after ``cfg_req`` falls. A master should allow
+and falls one to two cycles after ``cfg_req`` falls. Both counts start at the
+``cfg_clk`` edge after which ``cfg_req`` changed. A master should allow
 at least 64 ``cfg_clk`` cycles before it treats a missing acknowledge as a
 fault.
 
@@ -186,8 +187,9 @@ While either reset is active, or while the front end is leaving reset,
 ``cfg_ack`` is 0 and no request is taken. The front end sees the core's
 reset through a two-flop synchronizer, so for an access that the core
 completed just before its reset, ``cfg_ack`` can still rise within three
-``cfg_clk`` edges of the core entering reset. The access was performed, so
-that acknowledge is true. A request that the master holds
+``cfg_clk`` edges of the core entering reset. Likewise it can rise within
+three ``cfg_clk`` edges after ``cfg_rst_n`` falls, for an access that the
+core has performed. The access was performed, so that acknowledge is true. A request that the master holds
 through a reset is served after the reset ends. What a reset does to a
 transfer in flight is given in :doc:`plan` (Clocks, resets and modes): a
 write takes effect wholly or not at all, and may be performed twice.
@@ -216,8 +218,11 @@ and a write there has no effect, even while running (0x1300 to 0x13FF and
      - ``STATUS``
      - read, write 1 to clear bit 0
      - 0 ``refused`` (sticky: an SRAM access was refused), 1 ``idle``
-       (read only: no cluster, seed, record or candidate is in flight;
-       points kept in the crossing slots do not count)
+       (read only: no cluster, seed, own record or candidate is in flight.
+       A seed without a pairing counts until its evaluation (cycle s + 10),
+       one with a pairing until its candidates leave (s + 17). Points kept
+       in the crossing slots and records from the other instance do not
+       count.)
    * - 0x0004
      - ``DROP1``
      - read, any write clears
@@ -263,8 +268,11 @@ and a write there has no effect, even while running (0x1300 to 0x13FF and
      - read/write, stopped only
      - h = 0: word bits 31:0, h = 1: word bits 63:32
 
-Counters are 16 bits wide and stop at 0xFFFF. The six counters count from
-reset, and a write of any value to a counter clears it.
+Counters are 16 bits wide and stop at 0xFFFF. A read returns the value of
+one core cycle between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
+A drop or an eviction is counted in cycle 3 of its point, and a cancellation
+in cycle s + 18 of its seed. The six counters count from reset, and a write
+of any value to a counter clears it.
 
 Ordering at shared resources
 ----------------------------
@@ -300,9 +308,15 @@ outcome is as follows.
      - records sent before its reset are matched as usual; it sends none
        while in reset and until its own seeds arrive after it
    * - an overlap record and the own reset
-     - pending own seeds and the record history are cleared; records at
-       the pins while in reset are ignored, and matching starts afresh
-       from the first record registered after the reset
+     - an own seed whose record has left finishes: it is matched with the
+       records at the pins up to its cycle s + 15 and delivers its
+       candidates, or is cancelled, with the ``CTRL.sector`` and
+       ``OVERLAP`` values that it took, and that cancellation is not
+       counted; an own seed whose record has not left is dropped and sends
+       none; the record history is cleared once the finishing seeds are
+       done, records at the pins after that are ignored while in reset, and
+       matching starts afresh from the first record registered after the
+       reset
 
 Window of a register write while running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

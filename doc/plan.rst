@@ -254,6 +254,14 @@ seed when
 - its number of lanes (field plus one) is at least
   ``OVERLAP.min_lanes`` (0 to 3).
 
+The seed takes ``CTRL.sector``, ``OVERLAP.tolerance`` and
+``OVERLAP.min_lanes`` at edge *s + 11*, with its record, and carries them
+through the pending stages: every comparison of the seed, the bounds of its
+last one and its cancel decision use these values, whatever is written
+while it is in flight. ``ROAD`` is read once, at the pairing costs (edge 7),
+and ``WEIGHTe`` once, at the lane operands (edge 11), so every register that
+a seed reads is read at one edge.
+
 The rule is symmetric, and the sector bit (``CTRL.sector``) decides which
 instance acts. In the instance whose sector bit is 1, a seed with at least
 one matching record is cancelled: none of its candidates appears, and the
@@ -261,8 +269,12 @@ cancel counter is incremented once. The instance whose sector bit is 0
 never cancels. The chip sets the bit in exactly one instance, so of two
 matching seeds exactly one keeps its candidates. No candidate is dropped
 after its record has been sent, so a cancelled seed always has a surviving
-twin. An instance in reset sends no records, and the other then cancels
-nothing.
+twin. This holds through a core reset too: a seed whose record has left
+goes on to its candidates, or is cancelled with the values that it took
+(`Clocks, resets and modes`_), so a reset of either instance, or of both
+from one net, neither loses nor doubles a muon whose two seeds both sent
+their records. An instance in reset sends no records, and the other then
+cancels nothing.
 
 The window is set by the third link requirement. A twin 4 cycles later
 reaches the ``ovl_in`` pins in cycle *s + 15*, which is registered at edge
@@ -299,7 +311,8 @@ the pins in cycle 0.
      - 8, 9
    * - seed evaluation registered (one pairing per lane)
      - 10
-   * - overlap record out, in flops at the north pins
+   * - overlap record out, in flops at the north pins; the seed's
+       ``CTRL.sector`` and ``OVERLAP`` taken
      - 11
    * - lane operands (x1, x2, x3, w1, w3, region)
      - 11
@@ -348,8 +361,8 @@ slow corner, so each data output goes straight into a capture flop in the
 wrapper, with no logic in between. The SRAMs are clocked earlier than the
 logic around them, which helps the read path and the input hold of 0.85 ns
 (address) to 1.05 ns (data and mask) at the slow corner. ``A_DLY`` is tied
-to 1, and the BIST inputs are tied inactive in the wrappers. A macro is
-enabled only for a valid read or for a register-port access.
+to 1, and the BIST inputs are tied inactive in the wrappers. In functional
+use, a macro is enabled only for a valid read or for a register-port access.
 
 The address, data and mask registers in front of each SRAM have no reset,
 and the enable and write strobes are reset only through the synchronized
@@ -391,6 +404,33 @@ three), and no output or SRAM strobe ever changes between clock edges. The
 cost is that the clocks must run during reset, which the integration notes
 require.
 
+The stations, the triplet former, the registers and counters, and the
+overlap record stage clear one edge after the reset asserts, at the fourth
+or fifth edge after the pin falls, and so does ``ovl_out_*``. No cluster is
+taken from then on, and a seed whose record would leave at that edge or
+later is dropped. The lanes and the rest of the overlap unit take a tail
+reset that asserts six edges later and releases with the others. Until then
+a seed whose record has left (at edge *s + 11* or earlier, before the
+others clear) finishes: it is compared with the records at the ``ovl_in``
+pins up to cycle *s + 15*, takes its cancel decision with the sector bit and
+``OVERLAP`` value that it carried, and delivers its candidates at edge
+*s + 17*, at most five edges after the others clear. Its cancellation is not
+counted, since the counters are in reset. ``cand_valid`` and ``cand_data``
+therefore clear at the tenth or eleventh edge after the pin falls, and
+between the fourth or fifth and that edge carry only such candidates.
+
+A seed's record leaves at least eleven cycles after the core leaves reset,
+so the tail is held out of reset only after a fall that follows at least
+eleven cycles out of reset, which a 16-flop history of the synchronized
+reset shows; after any other fall the tail clears with the other units, at
+the fourth or fifth edge. That covers the reset from power-up, where the
+pipeline starts in an arbitrary state, unless the history flops themselves
+start in the pattern of a running core and a fall: 63 of the 65,536 start
+states of the 16 flops that the tail reads in the third cycle of the
+power-up reset, about one in a thousand. The candidate outputs may then show
+the start state of the lanes until the tenth or eleventh edge of the
+power-up reset.
+
 The only crossing is the register handshake. Four-phase request and
 acknowledge pass through ``tyne_sync``. The address, write data and
 direction (on ``cfg_clk``) and the read data (on ``clk``) are held in
@@ -411,9 +451,11 @@ Minimum reset lengths, with both clocks running:
      - what it must clear
    * - ``rst_n``
      - 32 ``clk`` cycles (233 ns)
-     - core pipeline (17 stages) and handshake, and the front end, which
-       sees the core reset through a two-flop synchronizer on
-       ``cfg_clk`` (at least 3 ``cfg_clk`` cycles)
+     - core pipeline (17 stages, of which the last six are cleared six
+       cycles later, once the seeds whose record has left are done) and
+       handshake, and the front end, which sees the core reset through a
+       two-flop synchronizer on ``cfg_clk`` (at least 3 ``cfg_clk``
+       cycles)
    * - ``cfg_rst_n``
      - 10 ``cfg_clk`` cycles (250 ns)
      - front end, and a core handshake in flight: the core finishes an
@@ -424,7 +466,8 @@ Minimum reset lengths, with both clocks running:
 A reset of one domain alone does the following to a transfer in flight.
 
 - ``rst_n`` alone: the core's registers and counters return to their reset
-  values, and the front end is held in reset with ``cfg_ack`` at 0. A write
+  values, the seeds whose record has left finish as above, and the front end
+  is held in reset with ``cfg_ack`` at 0. A write
   that the core had performed before the reset is lost with the other
   register values, except in an SRAM, where it stays. A request that the
   master still holds is served after the reset, so such a write is then
@@ -464,9 +507,10 @@ state.
 controlled from the pins. At-speed capture runs with ``rst_n`` held high,
 and the tester pulses the reset pins only with the clocks stopped or slow,
 holding each pin steady around the edges of its clock. A core reset then reaches each unit's
-own reset register at the first ``clk`` edge after ``rst_n`` changes, so the
-outputs clear at the second edge after it falls, and the front end acts on
-``cfg_rst_n`` at the first ``cfg_clk`` edge. The front end still sees the
+own reset register at the first ``clk`` edge after ``rst_n`` changes, so
+``ovl_out_*`` clears at the second edge after it falls and the candidate
+outputs, behind the seeds whose record has left, at the eighth, and the
+front end acts on ``cfg_rst_n`` at the first ``cfg_clk`` edge. The front end still sees the
 core reset through its two-flop synchronizer on ``cfg_clk``. ``scan_en`` drives the test enable of every clock
 gate, so all registers shift. There are nine chains, eight on ``clk`` and
 one on ``cfg_clk``, so no chain mixes clocks and no lockup latch is needed.

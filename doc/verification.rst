@@ -39,8 +39,9 @@ Bench runs
        a write and a read, random start state, reset during an SRAM write with
        read-back of every word, resets in mid-traffic, a reset pin falling
        between edges, resets in capture mode (``test_mode`` 1, ``scan_en``
-       0): at rest, under full load with the outputs cleared at the second
-       ``clk`` edge after ``rst_n`` falls, and during an acknowledged read
+       0): at rest, under full load with the record output cleared at the
+       second ``clk`` edge after ``rst_n`` falls and the seeds whose record
+       had left finishing, and during an acknowledged read
        with ``cfg_ack`` and ``cfg_rdata`` cleared at the first ``cfg_clk``
        edge after ``cfg_rst_n`` falls
    * - ``former``
@@ -54,12 +55,36 @@ Bench runs
    * - ``arith``
      - zero sum, the +256 clamp, -256, space-point and sagitta saturation both
        ways, rounding at and around one half
+   * - ``overlap_window``
+     - ``OVERLAP`` written while running, the request swept from 6 cycles
+       before one seed to 24 after it (31 offsets): from 0x00000000 to
+       0x0003FFFF with a record that matches only under the new value at
+       *s + 7* and one that matches only under the old at *s + 15*, and from
+       0x00030064 to 0x00000000 with a record at *s + 15* that neither
+       matches; judged by the window rule
+   * - ``reset_drain``
+     - one seed, ``rst_n`` falling 4 to 18 cycles after it, sector 0 and 1,
+       with no record, a matching record before the fall (*s + 9*) or during
+       it (*s + 14*); the candidates of a seed whose record left before the
+       fall's cycle are judged without the reset allowance, and ``CANCELS``
+       is read after each reset
 
 ``model/test_model.py`` checks the model against the worked examples of the
 specification and joins two model instances at the overlap port. It was
 seen to fail once with the match window moved by one cycle
 (``runs/model_selftest.rst`` gives that and the other failure checks of the
-bench).
+bench). Its reset tests join two instances and reset either or both in each
+of 30 cycles around a muon: the muon reaches the sorter once unless both
+seeds are dropped before their records leave. With the model's reset
+clearing every pending seed, these tests failed, as did the test of a
+seed's own ``OVERLAP`` value with the value read at the comparison, and the
+``STATUS.idle`` spans with every cluster counted for 17 cycles.
+
+The ``overlap_window`` and ``reset_drain`` runs, and the ``resets`` run as
+now generated, fail on the release 1.3 RTL and pass on the current one
+(``runs/ghost_cancellation.rst``). The bench has one instance, so the
+two-instance cases of a reset and of the window are checked on the model
+alone.
 
 Not tested: counter saturation at 0xFFFF (65,535 events per counter), a
 counter write and an increment in the same core cycle (the cycle cannot be
@@ -95,6 +120,31 @@ lock,design,bench,mutants``, seed 1) passed with the same figures: 29 of 30
 caught over all modules (3 more proved equivalent, 3 set aside by rule) and
 20 of 20 in control logic, with that mutant still the one survivor.
 Coverage and the gate-level runs were not repeated for this change.
+
+The ghost-cancellation change of release 1.4 moved the seed-1 draw again.
+On commit ``8892865`` (``make function``: lock, design, bench, mutants and
+coverage) it passed with 27 of 30 caught over all modules (2 more proved
+equivalent, 3 set aside by rule) and 20 of 20 in control logic; coverage
+passed with 99.7% of lines (651 of 653) and 98.3% of branches (174 of 177).
+The survivors are the free-slot choice and the front end's view of the core
+reset, both below, and a bit of the tail reset's history held at 1, also
+below.
+
+One bit of the tail reset's history held at 1 (``tyne_mpa``)
+   The mutant holds one term of ``was_up & reset_history_q[j]`` at 1 in
+   ``tail_drain``, so that one of the six patterns that hold the tail out
+   of reset asks for ten cycles out of reset instead of eleven. After any
+   reset the tail is empty, and no seed's record leaves within eleven
+   cycles of a release (:doc:`plan`, Clocks, resets and modes), so the tail
+   holds nothing then that a drain could show. The two differ only from a
+   start state in which the history flops hold the shorter pattern but not
+   the longer one in the third cycle of the power-up reset, with lane
+   registers set. The bench cannot set internal state, so a start state is
+   the only test: the resets run on the sign-off's mutation netlist
+   (``+signoff_mutant=6``) at ``+verilator+seed+1`` to ``3000`` failed only
+   at seed 879, where the netlist without the mutant fails too (the start
+   state of about one in a thousand that the plan describes, found here).
+   No start state that tells the mutant apart was found.
 
 Free-slot choice with slot 0 held live (``tyne_former``)
    The mutant holds ``live[0]`` at 1 in the free-slot search of station 3
@@ -240,7 +290,7 @@ Lanes left out of the idle signal (``tyne_mpa``)
    the reset, which are the same whether ``rst_n`` passes the synchronizer or
    not. With the bypass, ``rst_n`` reaches each unit's own reset register
    directly (:doc:`plan`, Clocks, resets and modes), so a fall clears the
-   outputs at the second ``clk`` edge instead of the fourth, and
+   record output at the second ``clk`` edge instead of the fourth, and
    ``cfg_rst_n`` clears ``cfg_ack`` and ``cfg_rdata`` at the first
    ``cfg_clk`` edge instead of the third. ``core_reset_edges`` and
    ``port_reset_edges`` in ``model/tyne_model.py`` give these edges for
@@ -251,8 +301,8 @@ Lanes left out of the idle signal (``tyne_mpa``)
    cycles from cycle 70, the second falling 7/16 of a ``clk`` period after
    the falling edge, and every output is judged in every cycle with no
    reset allowance. The generator also runs each segment with the
-   functional timing and stops unless cycles 72 and 73 expect 0 in capture
-   mode and a candidate or a record with the synchronizer. Two reads then
+   functional timing and stops unless cycles 72 and 73 expect no record in
+   capture mode and a record with the synchronizer. Two reads then
    hold their request through a ``cfg_rst_n`` pulse, alone and with
    ``rst_n``, that falls while ``cfg_ack`` is 1 (``V`` lines); ``cfg_ack``
    and ``cfg_rdata`` must be 0 at every ``cfg_clk`` edge from the first
