@@ -159,3 +159,13 @@ and links the tree's ``build`` to this build folder. ``make eco-signoff``
 then runs the sign-off from the tree, so that the bench and the RTL checks
 see the patched sources; ``files.synth`` of such a change names the netlist
 synthesized from the patched RTL.
+
+The trial
+---------
+
+``eco/trial.eco`` and ``signoff/eco_trial.toml`` are the trial of the stage
+on the release 1.3 layout (:doc:`../runs/eco_trial`). Their instances, nets
+and places are those of that base, so they run at commit ``96a9d18`` (tag
+``release-1.3``), whose committed digest they check. A later release's base
+has another digest, and ``make eco-variant ECO=trial`` stops at the digest
+check there; neither the build nor the landing checks run them.

@@ -1,4 +1,5 @@
-# Trial of the ECO stage on the release 1.3 base: a cloned launch register and
+# Trial of the ECO stage on the release 1.3 base (commit 96a9d18, tag
+# release-1.3, where it runs): a cloned launch register and
 # two buffers on long nets, all on spares, with the function unchanged
 # (runs/eco_trial.rst). Places and slacks from make eco-paths and a slack probe
 # on the base (func, slow corner, the base's SPEF).
