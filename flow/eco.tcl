@@ -21,14 +21,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Parasitics
-# Nets that the repair changes are estimated from placement until they are
-# routed again. From the second round on, the database holds nets that the
-# first round routed, and that estimate ahead of the SPEF stopped the round's
-# first change with EST-0104, so there the new nets go unestimated until the
-# round's own extraction.
-if {$round == 1} {
-  estimate_parasitics -placement
-}
+# The routed wires come from the SPEF of each corner; nets that the repair
+# adds or changes go unestimated until the round's own extraction. A placement
+# estimate ahead of the SPEF stopped the first change with EST-0104 in rounds
+# after the first, and in a first round whose first change was a register
+# moved to another clock net (an odb connection rather than a repair), so no
+# round makes one.
 foreach corner {slow fast} {
   read_spef -corner $corner ${input}_$corner.spef
 }
