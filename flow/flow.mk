@@ -37,7 +37,7 @@ ROUTE_TCL = $(addprefix $(FLOW_MK_DIR)/,global_route_pre.tcl global_route_post.t
 ECO_TCL   = $(addprefix $(FLOW_MK_DIR)/,eco.tcl eco_clock.tcl extract.tcl)
 IMAGE_TCL = $(FLOW_MK_DIR)/image.tcl
 FLOW_TCL  = $(filter-out $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(IMAGE_TCL),$(wildcard $(FLOW_MK_DIR)/*.tcl)) \
-  $(FLOW_MK_DIR)/config.mk
+  $(FLOW_MK_DIR)/config.mk $(wildcard $(FLOW_MK_DIR)/pins_frozen.txt)
 LATE_MK   = $(FLOW_MK_DIR)/config_route.mk $(FLOW_MK_DIR)/slack.tcl
 GDS       = $(RESULTS)/6_final.gds
 # The flow reads flow.sdc and the shared files; the sign-off modes' own files

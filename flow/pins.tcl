@@ -1,4 +1,11 @@
 # Pin regions by side
+# While flow/pins_frozen.txt exists, every signal pin is placed where it says
+# (flow/pins_place_frozen.tcl) and no region is set: the flow's pin placer then
+# has nothing to place, and it stops on a region whose pins are all placed.
+if {[file exists [file join [file dirname [info script]] pins_frozen.txt]]} {
+  source [file join [file dirname [info script]] pins_place_frozen.tcl]
+  return
+}
 source [file join [file dirname [info script]] plan.tcl]
 
 set block [ord::get_db_block]
