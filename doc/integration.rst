@@ -32,7 +32,9 @@ The overlap pins sit on the north edge of the centre column
 its eastern half. Across the channel, each ``ovl_out_*`` group therefore
 faces the other instance's ``ovl_in_*`` group a few hundred micrometres to
 the west, and the two record paths cross each other once in the channel.
-The pin positions of the current layout are in the table.
+The pin positions of the current layout are in the table. Every signal
+pin is where the release 1.3 abstract has it, since a rebuild places the
+pins from that abstract (:doc:`plan`, RTL freeze).
 
 The LEF that ``make views`` writes declares no ``SYMMETRY``. A placer that
 honours that allows R0 only, so the upper instance is placed by the chip's

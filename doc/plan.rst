@@ -750,7 +750,12 @@ again:
      - 1785.60 x 1179.36 um, 2,105,865 um2
 
 A later RTL change needs a reason from a report, a review or a failing
-test, and rebuilds the design from synthesis.
+test, and rebuilds the design from synthesis. ``flow/size.tcl`` then keeps
+this outline (``plan(frozen_rows)`` and ``plan(frozen_sites)`` in
+``flow/plan.tcl``) and prints the outline that it would derive beside it,
+and the floorplan places every signal pin where the release 1.3 abstract has
+it (``flow/pins_frozen.txt``, written by ``scripts/frozen_pins.py``), so
+that the abstract's outline and pins stay as released.
 
 Macros and bands
 ~~~~~~~~~~~~~~~~
