@@ -45,20 +45,20 @@ set_timing_derate -late -net_delay 1.05
 # budget less it, late for -max and early for -min, which times every port as the
 # reference pin does. Set tyne_corner to slow, typ or fast before reading this
 # file (a sign-off run's SIGNOFF_CORNER serves too); the default is slow.
-#   slow cfg_clk: u_cfg_port.hold_write_data[11]$_DFF_P_/CLK
-#   slow clk: u_lane2.product_q[1][7]$_DFF_P_/CLK
-#   typ cfg_clk: u_cfg_port.hold_write_data[11]$_DFF_P_/CLK
-#   typ clk: u_lane2.product_q[1][115]$_DFF_P_/CLK
-#   fast cfg_clk: u_cfg_port.hold_write_data[11]$_DFF_P_/CLK
-#   fast clk: u_lane2.negative_q[1][1]$_DFF_P_/CLK
+#   slow cfg_clk: u_cfg_port.hold_address[15]$_DFF_P_/CLK
+#   slow clk: u_former.cheaper_q[109]$_DFF_P_/CLK
+#   typ cfg_clk: u_cfg_port.hold_address[15]$_DFF_P_/CLK
+#   typ clk: u_lane2.u_lut.read_data[32]$_DFF_P_/CLK
+#   fast cfg_clk: u_cfg_port.hold_address[15]$_DFF_P_/CLK
+#   fast clk: u_former.lane_pairing_q[11]$_SDFF_PP1_/CLK
 if {![info exists ::tyne_corner] && [info exists ::SIGNOFF_CORNER]} {
   regexp {^(slow|typ|fast)} $::SIGNOFF_CORNER -> ::tyne_corner
 }
 if {![info exists ::tyne_corner]} { set ::tyne_corner slow }
 switch -- $::tyne_corner {
-  slow { array set tyne_arrival {cfg_clk,late 0.8481 cfg_clk,early 0.7673 clk,late 3.1424 clk,early 2.8431} }
-  typ { array set tyne_arrival {cfg_clk,late 0.5284 cfg_clk,early 0.4781 clk,late 1.9634 clk,early 1.7764} }
-  fast { array set tyne_arrival {cfg_clk,late 0.3492 cfg_clk,early 0.3159 clk,late 1.3157 clk,early 1.1904} }
+  slow { array set tyne_arrival {cfg_clk,late 0.9259 cfg_clk,early 0.8377 clk,late 2.7567 clk,early 2.4942} }
+  typ { array set tyne_arrival {cfg_clk,late 0.5742 cfg_clk,early 0.5195 clk,late 1.8056 clk,early 1.6336} }
+  fast { array set tyne_arrival {cfg_clk,late 0.3753 cfg_clk,early 0.3395 clk,late 1.1985 clk,early 1.0844} }
   default { error "tyne_corner is one of slow, typ, fast, not $::tyne_corner" }
 }
 
