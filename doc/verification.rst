@@ -141,10 +141,13 @@ One bit of the tail reset's history held at 1 (``tyne_mpa``)
    the longer one in the third cycle of the power-up reset, with lane
    registers set. The bench cannot set internal state, so a start state is
    the only test: the resets run on the sign-off's mutation netlist
-   (``+signoff_mutant=6``) at ``+verilator+seed+1`` to ``3000`` failed only
-   at seed 879, where the netlist without the mutant fails too (the start
-   state of about one in a thousand that the plan describes, found here).
-   No start state that tells the mutant apart was found.
+   (``+signoff_mutant=6``) at ``+verilator+seed+1`` to ``20000`` failed at
+   11 seeds (879, 5253, 5393, 7784, 8794, 11112, 11126, 14138, 14660, 14730
+   and 15417), and the netlist without the mutant (``+signoff_mutant=150``)
+   fails at each of them too: these are the start states of the power-up
+   reset that the plan describes (Clocks, resets and modes), 11 in 20,000
+   here. No start state that tells the mutant apart was found, so it
+   stands as a survivor.
 
 Free-slot choice with slot 0 held live (``tyne_former``)
    The mutant holds ``live[0]`` at 1 in the free-slot search of station 3
