@@ -429,7 +429,7 @@ start in the pattern of a running core and a fall: 63 of the 65,536 start
 states of the 16 flops that the tail reads in the third cycle of the
 power-up reset, about one in a thousand. The candidate outputs may then show
 the start state of the lanes until the tenth or eleventh edge of the
-power-up reset; the bench's resets run from random start states showed it
+power-up reset; the resets run on the netlist of the sign-off's mutant check, from random start states, showed it
 at 11 of 20,000 (:doc:`verification`, Mutants). Without an asynchronous
 reset no state tells a power-up from a fall after a running core, so a
 drain of the seeds whose record has left cannot avoid this altogether.
