@@ -87,6 +87,31 @@ dict for {kind count} $before {
   }
 }
 
+# Nets routed again in the first round whatever it finds
+# flow/eco_reroute.txt lists nets, each with the reason, whose routed wire the
+# extraction reads as open. The round flips each one's driver within its row
+# (R0 and MY, MX and R180), so that the router reaches the driver's pin from the
+# other side, destroys the net's wire and routes it again with the repaired
+# nets. Routing the net again unchanged gave the same wire.
+set reroute {}
+if {$round == 1} {
+  set handle [open [file join [file dirname [info script]] eco_reroute.txt]]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    set name [lindex $line 0]
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco_reroute.txt names $name, which the database does not have"
+    }
+    lappend reroute $name
+  }
+  close $handle
+  if {[llength $reroute]} {
+    puts "ECO: [llength $reroute] listed nets to route again: $reroute"
+    puts $summary "round$round listed nets routed again [llength $reroute]"
+    set fix 1
+  }
+}
+
 if {!$fix} {
   puts "ECO: nothing to fix, the database passes on unchanged"
   puts $summary "round$round nothing to fix"
@@ -112,6 +137,22 @@ if {!$fix} {
 
   remove_fillers
   global_route -start_incremental
+
+  # Drivers of the listed nets
+  set flipped_drivers {}
+  foreach name $reroute {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set orient [$inst getOrient]
+        set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+        $inst setOrient $flipped
+        dict set flipped_drivers [$inst getName] 1
+        puts "ECO: [$inst getName] flipped from $orient to $flipped for $name"
+        puts $summary "round$round [$inst getName] flipped from $orient to $flipped"
+      }
+    }
+  }
 
   # Clock pins
   # Some gated nets have registers on both sides of an SRAM, and the router
@@ -141,7 +182,8 @@ if {!$fix} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && ![dict exists $flipped_drivers $name]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
@@ -172,6 +214,9 @@ if {!$fix} {
     if {![dict exists $pins $name] || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
       dict set touched $name 1
     }
+  }
+  foreach name $reroute {
+    dict set touched $name 1
   }
   foreach name [dict keys $touched] {
     set net [$block findNet $name]

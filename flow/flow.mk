@@ -145,7 +145,8 @@ $(STAGE_DIR)/routed.odb: $(STAGE_DIR)/grt.odb
 # keeps the best of the routed database and the rounds' outputs
 # (flow/eco_best.py), not the last.
 ECO_ROUNDS ?= 3
-$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(FLOW_MK_DIR)/clock_balance.tcl $(FLOW_MK_DIR)/eco_best.py $(LATE_MK)
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/routed.odb $(ECO_TCL) $(FLOW_MK_DIR)/clock_balance.tcl $(FLOW_MK_DIR)/eco_best.py $(LATE_MK) \
+    $(FLOW_MK_DIR)/eco_reroute.txt
 	$(STAMP) $(STAGE_DIR)/eco.start
 	$(call run_script,$(FLOW_MK_DIR)/extract.tcl ODB_FILE=$< SPEF_PREFIX=$(STAGE_DIR)/routed,$(STAGE_DIR)/routed_fast.spef,extract_routed)
 	rm -f $(STAGE_DIR)/eco_round* $(STAGE_DIR)/routed.score $(STAGE_DIR)/eco.best
