@@ -1,5 +1,207 @@
-Release 1.3
+Release 1.4
 ===========
+
+Release 1.4 of ``tyne_mpa`` mends two faults of the ghost cancellation of
+release 1.3 and rebuilds the design from synthesis in the frozen outline.
+It is the commit that records the release 1.4 run
+(:doc:`../runs/release_1_4`): a clean clone of commit ``45aeaa2`` with an
+empty ``build/`` that ran ``make gds`` and ``make -j3 views``, then took
+commit ``6609df8``, which adds only the views of the same layout
+built in a second clone, and ran ``make signoff SIGNOFF_ARGS=--record``
+(``SIGNOFF PASS``, all eight own checks pass). The commits after it change only documents, records and
+pictures.
+
+Changes
+-------
+
+- Ghost cancellation (``rtl/tyne_overlap.sv``): a seed takes
+  ``CTRL.sector``, ``OVERLAP.tolerance`` and ``OVERLAP.min_lanes`` at edge
+  *s + 11*, with its record, and carries them through the pending stages, so
+  that every comparison, the bounds of the last one and the cancel decision
+  use one value of each register. Release 1.3 compared each record with the
+  values of the cycle of the comparison, and took the last comparison's
+  bounds from the tolerance of cycle *s + 15* but ``min_lanes`` from cycle
+  *s + 16*.
+- Core reset (``rtl/tyne_mpa.sv``): the lanes and the overlap pipeline behind
+  the record stage take a tail reset that asserts six edges after the other
+  units and releases with them, held off only after a fall that follows at
+  least eleven cycles out of reset. A seed whose record has left delivers its
+  candidates, or is cancelled with the values that it took; release 1.3
+  dropped it, though the other instance had matched its record
+  (:doc:`plan`, Clocks, resets and modes).
+- Bench: the runs ``overlap_window`` and ``reset_drain`` (:doc:`verification`),
+  which fail on the release 1.3 RTL and pass on this one
+  (:doc:`../runs/ghost_cancellation`); the model keeps the seeds whose record
+  has left through a reset, and its ``STATUS.idle`` follows the interface.
+- Layout: ``flow/size.tcl`` keeps the frozen outline, the floorplan places
+  every signal pin where release 1.3 has it (``flow/pins_frozen.txt``), the
+  ECO stage makes no placement estimate of parasitics (a first round whose
+  first change moved registers to another clock net stopped with EST-0104)
+  and routes the nets of ``flow/eco_reroute.txt`` again with their driver
+  flipped (one spare tie net, which the extraction read as open).
+- Documents: the plan, the interface and the integration notes state the
+  reset's effect on the pipeline and the edges at which the outputs clear,
+  and close seven places that left the behaviour open or said what is not so.
+
+.. list-table:: Release 1.3 against release 1.4
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - flops (registers of the synthesized netlist)
+     - 5,148
+     - 5,261: 97 for the seeds' register values in the overlap pipeline,
+       16 for the tail reset's history
+   * - placed cells (sign-off ``placement``; goal at most 43,000)
+     - 41,998
+     - 41,265
+   * - placed cells without the spares and the tie cells that serve only
+       them (at most 42,000)
+     - 41,170
+     - 40,437
+   * - tie cells, of them serving spare inputs
+     - 1,005, 188
+     - 1,029, 188
+   * - utilization (own check window 49% to 55%)
+     - 49.5% without the unused spares, 50.0% with them
+     - 49.5%, 50.0%
+   * - full-load power, sign-off ``power`` (at most 100.0 mW)
+     - 95.29 mW
+     - 94.58 mW
+   * - full / 25% / idle load, typical, total (``make power``)
+     - 95.00 / 25.17 / 7.78 mW
+     - 94.29 / 24.92 / 7.53 mW
+   * - full / 25% / idle load, slow, total (``make power``)
+     - 79.13 / 20.88 / 6.29 mW
+     - 78.56 / 20.68 / 6.08 mW
+   * - idle and 25% load, share of full-load standard-cell power, typical
+     - 11.3%, 35.1%
+     - 11.1%, 35.1%
+   * - clock tree at full load, typical (``make power``)
+     - 22.16 mW
+     - 21.45 mW
+   * - setup, slow corner
+     - +0.019 ns
+     - +0.274 ns
+   * - hold, fast corner
+     - +0.073 ns
+     - +0.070 ns
+   * - port skew, slow / typical / fast (0.5 ns allowed)
+     - 0.466 / 0.286 / 0.179 ns
+     - 0.451 / 0.272 / 0.173 ns
+   * - register arrival spread with the derate, slow (own check ``clock_tree``)
+     - 0.956 ns
+     - 0.825 ns
+   * - mean ``clk`` register arrival (insertion), slow
+     - 2.932 ns
+     - 2.731 ns
+   * - register clock slew at typical (150 ps allowed)
+     - 86.2 ps
+     - 96.8 ps
+   * - static drop, VDD / VSS
+     - 0.13% / 0.07%
+     - 0.14% / 0.09%
+   * - LVS, instances compared
+     - 132,877
+     - 131,894
+   * - mutants, all / control
+     - 29 of 30 / 20 of 20
+     - 27 of 30 / 20 of 20
+   * - candidate outputs clear after ``rst_n`` falls
+     - fourth or fifth edge
+     - tenth or eleventh edge
+
+The LEF is byte-equal to release 1.3's: the outline and all 383 signal pins
+are as released. The Liberty and SDC views, the spare-cell report (the same
+646 spares in 38 groups, placed anew) and the base digest changed with the
+layout.
+
+Sign-off
+--------
+
+The release sign-off (:doc:`../runs/release_1_4`) printed::
+
+   SIGNOFF PASS tyne_mpa: 30 passed; not applicable: frozen, levels, faults, record
+
+Every check passed, and ``frozen``, ``levels``, ``faults`` and ``record``
+had nothing to judge. ``lock`` compared the locked limits and passed,
+``rebuilt`` compared the nine committed views, ``bench`` passed its 16
+runs and ``gatesim`` its 24, and ``goals`` passed with ``power_mw``
+94.584 mW (at most 100.0) and ``placed_cells`` 41,265 (at most 43,000).
+Setup +0.274 ns at the slow corner, hold +0.070 ns at the fast corner, port
+skew at most 0.451 ns (0.5 ns allowed), register clock slew 96.8 ps at
+typical (150 ps allowed), DRC 0 violations, LVS clean (131,894 instances),
+routing, antennas and parasitics clean, drop VDD 0.14% and VSS 0.09%;
+mutants 27 of 30 and 20 of 20, lines 99.7% and branches 98.3%. All eight
+own checks pass, with the register arrival spread at 0.825 ns and every
+clock-tree pin within 0.151 ns (own check ``clock_tree``).
+``signoff/pending`` is empty, and ``runs/signoff.csv`` holds the figures of
+this run and of the trial ECO of release 1.3. ``make power`` gives power at
+idle, 25% and full load (:doc:`../runs/power_release_1_4`).
+
+Run times
+---------
+
+From a clean clone on 8 threads: ``make gds`` 41 min 51 s (synthesis 28 s,
+floorplan 7 s, placement 3 min 50 s, clock tree 3 min 25 s, global route
+8 min 13 s, detailed route 13 min 57 s, ECO 10 min 23 s in one round that
+repaired and a second that found nothing, GDS 1 min 29 s), ``make -j3
+views`` 3 min 23 s, and ``make signoff SIGNOFF_ARGS=--record`` 21 min 18 s,
+the sign-off on 8 cores (DRC 16 min 53 s of it) and the own checks.
+
+Known weaknesses
+----------------
+
+
+- From a start state in which the 16 flops of the tail reset's history
+  happen to hold the pattern of a running core and a fall, the tail is not
+  cleared in the power-up reset, and the candidate outputs may show the
+  lanes' start state until the tenth or eleventh edge of that reset
+  (``doc/plan.rst``, Clocks, resets and modes). The bench's resets run from
+  its random start state passes; the same run on the netlist of the
+  sign-off's mutant check showed it at 11 of 20,000 start states
+  (``doc/verification.rst``, Mutants). With synchronous resets only, no state
+  tells a power-up from a fall after a running core.
+- The mutant check has three survivors: the free-slot choice with slot 0
+  held live (equivalent), the front end's view of the core reset held
+  inactive (only the handshake's cycle count differs), and one term of the
+  tail reset's history held at 1, which only a start state can tell apart;
+  a search of 20,000 start states found none (``doc/verification.rst``).
+- The bench has one instance, so the two-instance cases of a reset and of a
+  register write while running are checked on the model alone
+  (``model/test_model.py``).
+- A core reset's tail asserts six edges after the other units, so the
+  candidate outputs clear at the tenth or eleventh edge after ``rst_n``
+  falls, where release 1.3 cleared them at the fourth or fifth.
+- The ECO stage routes one spare tie net again with its tie flipped
+  (``flow/eco_reroute.txt``), because the extraction read its first wire as
+  open although LVS passed; the cause in the router's wire or the
+  extractor was not found, and the list names that net by hand.
+- The ECO stage's RSZ-0074 cause in the incremental global route (release
+  1.3) was not mended; this build's second round had nothing to repair, so
+  it did not recur. Its antenna repairs and DRT-1231 retry were not
+  exercised.
+- One clock delay buffer drives no load, ``delaybuf_6_clk``; it was found by
+  reading the final database.
+- Most tight launch registers have their ``RESET_B`` on a shared tie cell that
+  already serves 8 pins, so a clone of them on a spare flop would break the
+  fanout limit. The spare clock gates and flops carry no dont_touch.
+- Port skew at the slow corner is 0.451 ns of the 0.5 ns allowed, on
+  ``u_lane2.cand_valid``, which the tree clocks early (2.28 ns against the
+  mean 2.731 ns).
+- ``make power`` and the pictures ran on the build that made the committed
+  views, not in the release run's clone; both builds have the committed
+  component digest and the same views. The clock tree table was not made
+  for this release.
+- Utilization is 49.5% without the unused spares and 50.0% with them, 0.5
+  points inside the own check's window of 49% to 55%.
+
+Release 1.3
+-----------
+
+Release 1.3 (tag ``release-1.3``) is superseded by release 1.4; its notes
+follow as they were.
 
 Release 1.3 of ``tyne_mpa`` is the commit that records the release 1.3 run
 (:doc:`../runs/release_1_3`). The run started from a clean clone of commit
@@ -104,7 +306,7 @@ It keeps the RTL, the testbench and the outline of release 1.2 and adds:
      - 86.2 ps
 
 Delivered
----------
+~~~~~~~~~
 
 Every view is built by ``make views`` (``flow/views.mk``) from the final
 database in ``build/views``. The LEF, the three Liberty files, the three
@@ -185,7 +387,7 @@ in :doc:`integration`. ``make power`` gives power at idle, 25% and full
 load (:doc:`../runs/power_release_1_3`).
 
 Sign-off
---------
+~~~~~~~~
 
 The release sign-off (:doc:`../runs/release_1_3`) printed::
 
@@ -244,7 +446,7 @@ Known weaknesses:
   room within 100 um.
 
 Run times
----------
+~~~~~~~~~
 
 From a clean clone on 8 threads, with the trial ECO (4 threads, sign-off
 on 4 cores) and ``make power`` (3 jobs) running beside it in the clone that

@@ -535,6 +535,51 @@ SRAMs in the core, from ``report_design_area``.
      - 0
      - see :doc:`release_1_3`
      - :doc:`release_1_3`
+   * - place-15
+     - placement of the release 1.4 RTL, pins from the release 1.3 abstract, 646 spares, shared tie cells, repaired and legal
+     - -0.015
+     - -0.01
+     - -0.436 / -0.206
+     - 12.3% of tiles (placer)
+     - not routed
+     - 993,825, 47%
+     - :doc:`release_1_4`
+   * - cts-14
+     - clock tree, balance buffers shared and hung from the 97th percentile, repaired
+     - 0.026
+     - 0.00
+     - 0.096 / 0.041
+     - not routed
+     - not routed
+     - 1,034,507, 49%
+     - :doc:`release_1_4`
+   * - grt-11
+     - global route, repaired, antennas
+     - -0.100
+     - -0.17
+     - 0.073 / 0.029
+     - 0
+     - not routed
+     - 1,049,164, 50%
+     - :doc:`release_1_4`
+   * - route-10
+     - detailed route, antennas, fill
+     - 0.283
+     - 0.00
+     - 0.032 / 0.015
+     - 0
+     - 0
+     - 1,049,251, 50% before fill
+     - :doc:`release_1_4`
+   * - eco-14
+     - ECO, one round (slew and clock-pin repair, the listed spare tie flipped and its net routed again; the second round found nothing), GDS
+     - 0.274
+     - 0.00
+     - 0.185 / 0.070
+     - 0
+     - 0
+     - see :doc:`release_1_4`
+     - :doc:`release_1_4`
 
 From ``place-9`` on, the stage scripts scale the wire capacitance by corner
 (``flow/rc.tcl``), so these rows are not comparable with the ones above them.
@@ -606,6 +651,15 @@ the ECO (the detailed route's database has the same hash in both logs). In
 ``route-9`` the figures are the routed database's as the ECO's first round
 read them (extracted wires).
 
+``place-15`` to ``eco-14`` are the release 1.4 build (:doc:`release_1_4`):
+the RTL with each seed's register values carried and the tail reset, in the
+frozen outline, with every signal pin placed from the release 1.3 abstract.
+They come from a clean clone of ``91d210a`` whose ECO stage ran again at
+``45aeaa2``; the release clone of ``45aeaa2`` built the same stages (see the
+record). In ``route-10`` the figures are the routed database's as the ECO's
+first round read them (extracted wires), so they are better than the global
+route's estimate.
+
 The first build of release 1.3, with spare cells, ran from a clean clone of
 commit ``8b5884b`` (:doc:`spares_first`). Its placement repair ended at
 +0.014 ns, the tree stage at +0.074 ns after repair with 3,133 balance
@@ -623,6 +677,10 @@ Other records:
 - :doc:`signoff_first`, :doc:`signoff_second` and :doc:`signoff_third` are the whole sign-off runs,
   :doc:`release_1_0` is the release 1.0 run and :doc:`release_1_1` the
   release 1.1 run, each from a clean clone.
+- :doc:`release_1_4` records the release 1.4 run, from a clean clone, and
+  :doc:`power_release_1_4` the power of its layout at idle, 25% and full load;
+  :doc:`ghost_cancellation` the bench runs of the ghost-cancellation change
+  on the release 1.3 RTL and on each step of the mend.
 - :doc:`release_1_3` records the release 1.3 run, from a clean clone, and
   :doc:`power_release_1_3` the power of its layout at idle, 25% and full load.
 - :doc:`clock_balance_tail` records the balance change of release 1.3.
