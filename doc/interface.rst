@@ -189,8 +189,9 @@ reset through a two-flop synchronizer, so for an access that the core
 completed just before its reset, ``cfg_ack`` can still rise within three
 ``cfg_clk`` edges of the core entering reset. Likewise it can rise within
 three ``cfg_clk`` edges after ``cfg_rst_n`` falls, for an access that the
-core has performed. The access was performed, so that acknowledge is true. A request that the master holds
-through a reset is served after the reset ends. What a reset does to a
+core has performed. The access was performed, so that acknowledge is true.
+A request that the master holds through a reset is served after the reset
+ends. What a reset does to a
 transfer in flight is given in :doc:`plan` (Clocks, resets and modes): a
 write takes effect wholly or not at all, and may be performed twice.
 
